@@ -48,8 +48,9 @@ Data ports
 ~~~~~~~~~~
 
 ``adc_data`` is sampled on every ``core_clk`` edge and taken when
-``adc_valid`` is high. There is no back-pressure. ``fec_valid`` rises five
-edges after the word is captured, for one cycle a word, and ``fec_data``
+``adc_valid`` is high. There is no back-pressure. For a word captured on
+edge ``n``, ``fec_valid`` is high in the cycle after edge ``n + 4``, and
+``fec_data``
 keeps the last valid decisions while ``fec_valid`` is low. While core reset
 is asserted, and until the first valid word has passed through after it,
 ``fec_valid`` is 0 and ``fec_data`` is undefined.
@@ -118,7 +119,8 @@ offset      name           access domain    fields
 0x00C       COMMIT         WO     fabric    [0] taps, [1] inverse, [2] thresholds,
                                             [3] configuration; reads 0
 0x010       SWAP_PERIOD    RW     fabric    [15:0] period, reset 0; 1 to 4 are refused
-0x014       RLS_INIT       RW     fabric    [15:0] initial factor diagonal (Q4.12), reset 0x1000
+0x014       RLS_INIT       RW     fabric    [15:0] initial factor diagonal (signed Q4.12),
+                                            reset 0x1000
 0x018       RLS_FLOOR      RW     fabric    [20:0] energy floor, reset 1024
 0x01C       TARGET         RW     fabric    [8l+7:8l] target of level ``l`` (signed),
                                             reset 0x6020E0A0 (-96, -32, 32, 96)
@@ -131,7 +133,8 @@ offset      name           access domain    fields
 0x080-0x0A0 SHADOW_INV     RO     core      shadow ``m[t][c]`` at 0x080 + 4 (3t + c),
                                             sign-extended
 0x0B0-0x0C4 FACTOR         RO     core      ``S[i][j]`` at 0x0B0 + 4 n, n = 0 to 5 for
-                                            (0,0), (1,0), (1,1), (2,0), (2,1), (2,2)
+                                            (0,0), (1,0), (1,1), (2,0), (2,1), (2,2),
+                                            sign-extended
 0x100-0x128 STAGE_FFE      RW     fabric    tap ``i`` of component ``c`` at byte
                                             0x100 + 16 c + i (bytes of 32-bit words)
 0x140-0x160 STAGE_INV      RW     fabric    ``m[t][c]`` at 0x140 + 4 (3t + c), [11:0]
@@ -139,7 +142,9 @@ offset      name           access domain    fields
                                             [8l+7:8l] for ``l`` = 0 to 2
 =========== ============== ====== ========= ==================================================
 
-Bits that a register does not define read 0 and ignore writes. The staging
+Bits that a register does not define read 0 and ignore writes. Writes to
+read-only registers are ignored with OKAY. Staging words that hold no
+existing tap read 0. The staging
 registers (0x100 to 0x188) have no reset. Taps beyond ``FFE_TAPS`` read 0.
 The configuration group is CTRL, SWAP_PERIOD, RLS_INIT, RLS_FLOOR and
 TARGET. Its fabric registers are written directly. The core takes them only

@@ -170,9 +170,11 @@ count. A period of 0 stops swaps. A write of 1 to 4 gets an ERROR response
 and changes nothing, so a deferred write always finds a free edge within
 three edges.
 
-The strobe counter restarts when a new period is committed: the first strobe
-under period ``P`` is sampled by the tiles ``P`` edges after the commit's
-shadow write, and every ``P`` edges after that.
+The strobe counter restarts with every commit of the configuration group:
+the first strobe under period ``P`` is sampled by the tiles ``P`` edges
+after the commit's shadow write, and every ``P`` edges after that. A strobe
+already raised when the commit lands (a commit on edge ``E - 1``) is still
+sampled on ``E``, even when the new period is 0.
 
 Tile reset
 ~~~~~~~~~~
@@ -283,7 +285,7 @@ not grow while the light is lost.
        x[c] = y[c] * 64                      (Q1.15)
        d[t] = TARGET[L[t]] * 128             (Q1.15)
 
-#. Forgetting, with ``LAMBDA_INV = 33029 = round(2**15 / sqrt(1 - 2**-6))``::
+#. Forgetting, with ``LAMBDA_INV = 33027 = round(2**15 / sqrt(1 - 2**-6))``::
 
        Sf[i][j] = sat16(rne(S[i][j] * LAMBDA_INV, 15))      for j <= i
 
@@ -355,12 +357,20 @@ Commits and the engine
   ``w[t][c] = m[t][c] * 16`` from the committed inverse, and sets the factor
   to ``RLS_INIT`` times the identity. The engine then takes no capture until
   the committed inverse is in use: after the commit's shadow write, let
-  ``E`` be the edge of the next swap. Captures are held until edge ``E + 3``,
+  ``E`` be the first swap edge strictly after the write. Captures are held until edge ``E + 3``,
   when the first word computed with the new set is in ``ffe_b``; that edge
   may capture. With swaps stopped the hold stays.
 * A commit that does not select the inverse leaves the engine alone, but if
   its shadow write lands on the same edge as an engine write, the engine's
   write and its update are discarded.
+* A commit that selects both the inverse and the configuration sets the
+  factor from the ``RLS_INIT`` of that same commit.
+* Any commit, whatever its groups, counts as landing on its edge, so it
+  discards an engine write on that edge.
+* After a write lands, or after a skip, the engine may capture again from
+  the next edge. A skip is decided and counted on ``C0 + 1``. A new slot
+  request on the edge of a capture stands after it. An inverse commit on a
+  capture edge cancels that capture, and the slot request stands.
 * Core reset sets ``w`` to the identity (16384 on the diagonal), ``S`` to the
   reset value of ``RLS_INIT`` times the identity and clears both counts.
 

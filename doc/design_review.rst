@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, and again later from the same documents. Each finding below was
+worked through with a concrete case, the plan was changed, and the change is
+in :doc:`specification`. The last column names the test or run that covers
+the finding and its present result. Bench runs are the plusargs of
+``tb/blackthorn_tb.sv`` (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The tile reset clears the swap delay line while ``swap`` is held, so
+       only the FFE bank takes the reset set and the other banks keep
+       power-up values, forever with a swap period of 0.
+     - high
+     - Every bank loads on every edge while the tile reset is asserted; the
+       shadow takes the reset set during core reset; minimum core reset
+       length covers synchronizer, shadow write, tile reset copy and bank
+       load.
+     - four-state reset simulation (``make xcheck``); bench ``reset_core``
+       (core reset one cycle after a swap, first decisions bit-exact)
+   * - R2
+     - A staging write right after COMMIT lands while the core samples the
+       staging set, so the shadow takes part of the next set and copies can
+       disagree.
+     - high
+     - Staging writes and a second COMMIT wait until the acknowledge
+       returns; four-phase handshake; commit-pending status bit.
+     - bench ``handshake`` (back-to-back staging writes after COMMIT at
+       every phase; resets in each handshake cycle)
+   * - R3
+     - Nothing loads the engine's weights from a committed inverse, so a
+       commit is overwritten, and from a zero start the decision-directed
+       loop never starts; a commit and an engine write on one edge have no
+       defined winner.
+     - high
+     - A commit of the inverse loads the weights and resets the factor to
+       ``RLS_INIT`` times the identity; engine enable bit; the commit wins.
+     - bench ``rls`` (bring-up on a rotated, PDL-impaired channel,
+       bit-exact weights and factor; commit meeting an engine write)
+   * - R4
+     - With a swap period of 1 to 4 every edge lies in the swap window, so
+       deferred writes never land and COMMIT hangs.
+     - medium
+     - Least nonzero period is the window plus one (5), a package constant;
+       smaller nonzero values get ERROR.
+     - bench ``periods`` (0, 1, 4, 5, 6 with a commit in every phase)
+   * - R5
+     - The history has no reset, so the first word after reset uses unknown
+       or stale samples in tiles 0 to 3.
+     - medium
+     - History cleared by core reset and advanced only on valid words.
+     - bench ``reset_core`` and ``workload`` (first word after each reset,
+       gaps in ``adc_valid``)
+   * - R6
+     - The engine's first slot can fall on an invalid word and take X or a
+       symbol from invalid input.
+     - medium
+     - The engine captures only valid words; a slot on an invalid word
+       waits for the next valid one.
+     - bench ``rls_slot`` (invalid word at the slot)
+   * - R7
+     - A synchronized fabric reset drops the first transfer after release.
+     - medium
+     - ``hresetn`` is the fabric domain's synchronous reset, used directly
+       and timed as an input.
+     - bench ``reset_fabric`` (access in the first cycle after release)
+   * - R8
+     - One name for both FFE stages hid a large slack spread, and wire-only
+       top stages would sit far above the tile stages.
+     - high
+     - Stages ``adc``, ``ffe_a``, ``ffe_b``, ``mix``, ``slice``; the FFE tree
+       cut for similar depth; no wire-only stages.
+     - stage-balance report from flat post-route timing (``make balance``)
+   * - R9
+     - Shadow, swap, valid and reset copies reach tile flops through a port
+       buffer only; a tree that balances tile pins instead of tile flops
+       fails hold at FF.
+     - medium
+     - The top's tree is built against each tile's insertion delay; the
+       tile's input budgets keep a hold margin.
+     - flat timing across the hierarchy at SS and FF (``make flat``)
+   * - R10
+     - Rows in the channels are shorter than the stock tap rule handles, so
+       cells there would have no well tap.
+     - medium
+     - The floorplan script places a tap at both ends of every row segment.
+     - ``signoff run --early`` on the top's placed DEF; floorplan check
+   * - R11
+     - ASAP7's scan flops have no reset pin, so asynchronously reset flops
+       would leave full scan.
+     - medium
+     - Asynchronous assertion only inside ``reset_sync``; synchronous clears
+       elsewhere.
+     - scan shift simulation through every chain (``make scancheck``);
+       non-scan list in the scan report
+   * - R12
+     - One micro-rotation per cycle with one column per cell takes up to 84
+       cycles, over the 64-cycle update.
+     - medium
+     - Each cell runs its vectoring and its rows' rotations in lockstep,
+       14 cycles a cell.
+     - assertion in ``rls_engine`` (update ends within 64 cycles), active
+       in every bench run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A threshold change with COMMIT moved the whole staging set, so the
+       inverse written at bring-up replaced the tracked one in the shadow
+       and in the engine.
+     - high
+     - COMMIT selects groups (taps, inverse, thresholds, configuration);
+       unselected groups keep their values and only an inverse commit loads
+       the engine.
+     - bench ``rls`` (threshold-only commit leaves WEIGHT unchanged)
+   * - S2
+     - After an inverse commit the engine trained on decisions made with
+       the old inverse, and an update already running wrote results from
+       the old state.
+     - high
+     - An inverse commit cancels the update in progress; captures wait
+       until the first word computed with the committed set is in
+       ``ffe_b``.
+     - bench ``rls`` (inverse commit during an update; UPDATE_COUNT and
+       WEIGHT after it)
+   * - S3
+     - A core reset during a pending commit stalled every staging write
+       with wait states for the whole reset, which can hang the bus.
+     - high
+     - During core reset, accesses that would wait end with ERROR and
+       change nothing; the pending commit still stands.
+     - bench ``reset_core`` (staging write and COMMIT during core reset)
+   * - S4
+     - With the light lost and valid high, each update only divides the
+       factor by the square root of the forgetting factor, which doubles it
+       every 88 updates until it wraps.
+     - high
+     - Updates with regressor energy under ``RLS_FLOOR`` are skipped whole;
+       every factor entry saturates at 16 bits.
+     - bench ``rls`` (loss of light: SKIP_COUNT, FACTOR unchanged); model
+       unit test of saturation with a zero floor
+   * - S5
+     - The output budget was read as including the clock insertion across
+       the die, and an east-edge register would be a wire-only stage.
+     - medium
+     - None needed: port budgets count from the mean clock arrival at the
+       port registers, so the insertion delay is not spent from the
+       budget; no east-edge register is added.
+     - ``fec_`` port paths beside the stage-balance report; port skew in
+       sign-off's clock check
