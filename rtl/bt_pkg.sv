@@ -33,7 +33,7 @@ package bt_pkg;
   // RLS engine
   localparam int RLS_TILE = 13;
   localparam int RLS_SLOT = 64;
-  localparam int LAMBDA_INV = 33029;
+  localparam int LAMBDA_INV = 33027;
   localparam int KINV = 39797;
   localparam int CORDIC_STEPS = 14;
 
