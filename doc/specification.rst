@@ -331,24 +331,42 @@ not grow while the light is lost.
 Cycle schedule
 ~~~~~~~~~~~~~~
 
-========================= ====================================================
-edge after capture ``C0`` work
-========================= ====================================================
-``C0``                    store ``x``
-``C0 + 1``                energy test, forgetting
-``C0 + 2``                store ``d``, a priori product
-``C0 + 3``                a priori error
-``C0 + 4`` to ``C0 + 18`` cell ``j = 2``: compensation, 14 micro-rotations
-``C0 + 19`` to ``C0 + 33`` cell ``j = 1``
-``C0 + 34`` to ``C0 + 48`` cell ``j = 0``
-``C0 + 49`` to ``C0 + 56`` reciprocal, two quotient bits a cycle
-``C0 + 57``               ``q``
-``C0 + 58``               ``wn``, write request
-``C0 + 58`` to ``C0 + 61`` write lands, deferred by at most three edges
-========================= ====================================================
+The engine has three multiplier lanes, one vectoring pair and three row
+units. Each lane registers its product in carry-save form and the next
+cycle adds and rounds it. The table gives the edge on which each result is
+registered.
 
-Every update ends, with its write landed or discarded, within 64 cycles of
-its capture. The RTL may compute a step earlier than this table, never later.
+============================ ===================================================
+edge after capture ``C0``    work
+============================ ===================================================
+``C0``                       store ``x``; ``Sf[2][2]``, kept ready in the
+                             background, and ``g0`` loaded
+``C0 + 1``                   energy test; a skip is decided and counted
+``C0 + 2``                   store ``d``; ``a[2]``
+``C0 + 3``                   cell ``j = 2`` compensation
+``C0 + 4`` to ``C0 + 17``    cell ``j = 2`` micro-rotations
+``C0 + 4`` to ``C0 + 8``     the other forgetting products, on lane 0
+``C0 + 11`` to ``C0 + 21``   ``e[0]``, ``e[1]``, ``e[2]``, on lane 0
+``C0 + 16``, ``C0 + 30``     ``a[1]``, ``a[0]``, each before its cell
+``C0 + 18`` to ``C0 + 32``   cell ``j = 1``
+``C0 + 33`` to ``C0 + 47``   cell ``j = 0``
+``C0 + 48`` to ``C0 + 51``   reciprocal, four quotient bits a cycle
+``C0 + 53``                  ``q``, on all three lanes
+``C0 + 55`` to ``C0 + 57``   ``wn``, one column a cycle; write request high
+                             from ``C0 + 57``
+``C0 + 58`` to ``C0 + 61``   write lands, deferred by at most three edges
+============================ ===================================================
+
+Only these events can be seen outside the engine, and they bind: the
+capture of ``x`` on ``C0``, the skip on ``C0 + 1``, the capture of ``d``
+on ``C0 + 2``, and the write landing between ``C0 + 58`` and ``C0 + 61``.
+The rest may move, because ``w``, ``S`` and ``x`` can't change during an
+update. Every update ends, with its write landed or discarded, within 64
+cycles of its capture. The ``busy`` status bit is high from the capture
+edge to the edge on which the update ends. ``rne`` applies to each product
+alone, before a sum is added (``wn = w + rne(q * k, 13)``, not
+``rne(w * 2**13 + q * k, 13)``). The reciprocal's clamp is a guard: after
+the three cells ``g0`` stays above 4,096.
 
 Commits and the engine
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -367,6 +385,9 @@ Commits and the engine
   factor from the ``RLS_INIT`` of that same commit.
 * Any commit, whatever its groups, counts as landing on its edge, so it
   discards an engine write on that edge.
+* An inverse commit on the edge of a skip (``C0 + 1``) wins, and the skip
+  is not counted. A disabled engine finishes the update in progress.
+  ``RLS_FLOOR`` is sampled on ``C0 + 1`` and ``TARGET`` on ``C0 + 2``.
 * After a write lands, or after a skip, the engine may capture again from
   the next edge. A skip is decided and counted on ``C0 + 1``. A new slot
   request on the edge of a capture stands after it. An inverse commit on a
