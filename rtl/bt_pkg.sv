@@ -2,7 +2,7 @@
 package bt_pkg;
 
   // FFE size, set from the first synthesis (7 to 11 allowed)
-  localparam int FFE_TAPS = 9;
+  localparam int FFE_TAPS = 11;
 
   localparam int COMPONENTS = 3;
   localparam int TRIBUTARIES = 3;
