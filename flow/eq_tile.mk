@@ -1,0 +1,206 @@
+# eq_tile: synthesis to GDS and the views for the top, with checks
+#
+# Each stage has a stamp that holds the hash of its inputs and changes only
+# when they do, so make reruns the stages whose inputs changed in content.
+
+ifndef LAYOUT
+include tools/tools.mk
+endif
+
+# keep the including Makefile's default goal
+tile_default_goal := $(.DEFAULT_GOAL)
+
+TILE_DIR := build/eq_tile
+TILE_STAMPS := $(TILE_DIR)/stamps
+TILE_LOGS := $(TILE_DIR)/logs
+TILE_PACKAGES := rtl/bt_pkg.sv $(wildcard rtl/eq_tile_pkg.sv)
+TILE_RTL := $(TILE_PACKAGES) rtl/clock_gate.sv $(filter-out $(TILE_PACKAGES),$(sort $(wildcard rtl/eq_tile*.sv)))
+TILE_SDC := constraints/eq_tile_layout.sdc constraints/eq_tile_clocks.sdc constraints/eq_tile_ports.sdc
+TILE_COMMON := flow/asap7.tcl flow/eq_tile/common.tcl
+TILE_ENV := TILE_BUILD=$(TILE_DIR) TILE_THREADS=$(TOOL_THREADS) TILE_HOOKS=$(LAYOUT_HOOKS)
+TILE_CORNERS := SS TT FF
+
+# kit files of the GDS merge
+TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TILE_LEFS := $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach flavor,R L SL,$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+TILE_MERGE = klayout -zz -r $(FLOW_HOME)/util/def2stream.py
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-reports tile-gds \
+        tile-equiv tile-equiv-synth tile-equiv-place tile-equiv-final tile-check tile-views \
+        tile-early tile-signoff tile-all tile-clean tile-stamps
+
+tile-all: tile-gds tile-reports tile-views tile-equiv tile-check
+tile-synth: $(TILE_DIR)/synth.v
+tile-floorplan: $(TILE_DIR)/2_floorplan.odb
+tile-place: $(TILE_DIR)/3_place.odb
+tile-cts: $(TILE_DIR)/4_2_repair.odb
+tile-route: $(TILE_DIR)/5_2_route.odb
+tile-final: $(TILE_DIR)/6_final.odb
+tile-reports: $(foreach corner,$(TILE_CORNERS),$(TILE_STAMPS)/report_$(corner).done)
+tile-gds: $(TILE_DIR)/6_final.gds
+tile-equiv: tile-equiv-synth tile-equiv-place tile-equiv-final
+tile-equiv-synth: $(TILE_STAMPS)/equiv_synth.pass
+tile-equiv-place: $(TILE_STAMPS)/equiv_place.pass
+tile-equiv-final: $(TILE_STAMPS)/equiv_final.pass
+tile-check: $(TILE_STAMPS)/check_place.pass
+tile-views: $(TILE_STAMPS)/views.done
+
+# stamps: always refreshed, touched only on new content
+tile-stamps:
+	@mkdir -p $(TILE_STAMPS) $(TILE_LOGS)
+
+$(TILE_STAMPS)/synth.stamp: tile-stamps
+	@scripts/stamp.sh $@ tools/synth.tcl $(TILE_COMMON) $(TILE_RTL) $(TILE_SDC) -- $(SYNTHESIZE)
+
+$(TILE_STAMPS)/floorplan.stamp: tile-stamps $(TILE_DIR)/synth.v
+	@scripts/stamp.sh $@ $(TILE_DIR)/synth.v $(TILE_COMMON) $(TILE_SDC) \
+	  flow/eq_tile/floorplan.tcl flow/eq_tile/scan_swap.tcl flow/eq_tile/pdn.tcl flow/eq_tile/pins.tcl -- $(LAYOUT)
+
+$(TILE_STAMPS)/place.stamp: tile-stamps $(TILE_DIR)/2_floorplan.odb
+	@scripts/stamp.sh $@ $(TILE_DIR)/2_floorplan.odb $(TILE_COMMON) $(TILE_SDC) \
+	  flow/eq_tile/place.tcl flow/eq_tile/scan_stitch.tcl flow/eq_tile/reports.tcl -- $(LAYOUT)
+
+$(TILE_STAMPS)/4_1_cts.stamp: tile-stamps $(TILE_DIR)/3_place.odb
+	@scripts/stamp.sh $@ $(TILE_DIR)/3_place.odb $(TILE_COMMON) $(TILE_SDC) flow/eq_tile/cts.tcl \
+	  flow/eq_tile/reports.tcl $(wildcard $(LAYOUT_HOOKS)/clock_tree.tcl) -- $(LAYOUT)
+
+$(TILE_STAMPS)/4_2_repair.stamp: tile-stamps $(TILE_DIR)/4_1_cts.odb
+	@scripts/stamp.sh $@ $(TILE_DIR)/4_1_cts.odb $(TILE_COMMON) $(TILE_SDC) flow/eq_tile/repair.tcl \
+	  flow/eq_tile/reports.tcl -- $(LAYOUT)
+
+$(TILE_STAMPS)/5_1_grt.stamp: tile-stamps $(TILE_DIR)/4_2_repair.odb
+	@scripts/stamp.sh $@ $(TILE_DIR)/4_2_repair.odb $(TILE_COMMON) $(TILE_SDC) flow/eq_tile/global_route.tcl \
+	  flow/eq_tile/reports.tcl -- $(LAYOUT)
+
+$(TILE_STAMPS)/5_2_route.stamp: tile-stamps $(TILE_DIR)/5_1_grt.odb
+	@scripts/stamp.sh $@ $(TILE_DIR)/5_1_grt.odb $(TILE_COMMON) $(TILE_SDC) flow/eq_tile/route.tcl -- $(LAYOUT)
+
+$(TILE_STAMPS)/5_3_fill.stamp: tile-stamps $(TILE_DIR)/5_2_route.odb
+	@scripts/stamp.sh $@ $(TILE_DIR)/5_2_route.odb $(TILE_COMMON) $(TILE_SDC) flow/eq_tile/fill.tcl -- $(LAYOUT)
+
+$(TILE_STAMPS)/6_final.stamp: tile-stamps $(TILE_DIR)/5_3_fill.odb
+	@scripts/stamp.sh $@ $(TILE_DIR)/5_3_fill.odb $(TILE_COMMON) $(TILE_SDC) flow/eq_tile/final.tcl \
+	  flow/eq_tile/reports.tcl -- $(LAYOUT)
+
+$(TILE_STAMPS)/report.stamp: tile-stamps $(TILE_DIR)/6_final.odb
+	@scripts/stamp.sh $@ $(TILE_DIR)/6_final.odb $(TILE_COMMON) $(TILE_SDC) flow/eq_tile/final_report.tcl \
+	  flow/eq_tile/reports.tcl -- $(LAYOUT)
+
+$(TILE_STAMPS)/gds.stamp: tile-stamps $(TILE_DIR)/6_final.odb
+	@scripts/stamp.sh $@ $(TILE_DIR)/6_final.def $(TILE_PLATFORM)/KLayout/asap7.lyt $(TILE_CELL_GDS) -- $(TILE_MERGE)
+
+$(TILE_STAMPS)/equiv_synth.stamp: tile-stamps $(TILE_DIR)/synth.v
+	@scripts/stamp.sh $@ $(TILE_DIR)/synth.v tools/equiv.sh $(TILE_RTL) -- $(EQUIVALENCE)
+
+$(TILE_STAMPS)/equiv_place.stamp: tile-stamps $(TILE_DIR)/3_place.odb
+	@scripts/stamp.sh $@ $(TILE_DIR)/3_place.v tools/equiv.sh $(TILE_RTL) -- $(EQUIVALENCE)
+
+$(TILE_STAMPS)/equiv_final.stamp: tile-stamps $(TILE_DIR)/6_final.odb
+	@scripts/stamp.sh $@ $(TILE_DIR)/6_final.v tools/equiv.sh $(TILE_RTL) -- $(EQUIVALENCE)
+
+$(TILE_STAMPS)/check_place.stamp: tile-stamps $(TILE_DIR)/3_place.odb
+	@scripts/stamp.sh $@ $(TILE_DIR)/3_place.odb scripts/check_floorplan.tcl $(TILE_COMMON) -- $(LAYOUT)
+
+$(TILE_STAMPS)/views.stamp: tile-stamps $(TILE_DIR)/6_final.odb tile-reports
+	@scripts/stamp.sh $@ $(TILE_DIR)/6_final.odb $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/6_final_$(corner).spef) \
+	  flow/eq_tile/views.tcl $(TILE_COMMON) $(TILE_SDC) -- $(LAYOUT)
+
+# stages
+$(TILE_DIR)/synth.v: $(TILE_STAMPS)/synth.stamp
+	$(SYNTHESIZE) eq_tile $(TILE_DIR) $(TOOL_THREADS) constraints/eq_tile_layout.sdc $(TILE_RTL) \
+	  > $(TILE_LOGS)/1_synth.log 2>&1 || { tail -20 $(TILE_LOGS)/1_synth.log; false; }
+	@cat $(TILE_DIR)/reports/synth_results.txt $(TILE_DIR)/reports/synth_vt.txt
+
+$(TILE_DIR)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.stamp
+	$(TILE_ENV) $(LAYOUT) flow/eq_tile/floorplan.tcl \
+	  > $(TILE_LOGS)/2_floorplan.log 2>&1 || { tail -20 $(TILE_LOGS)/2_floorplan.log; false; }
+
+$(TILE_DIR)/3_place.odb: $(TILE_STAMPS)/place.stamp
+	$(TILE_ENV) $(LAYOUT) flow/eq_tile/place.tcl \
+	  > $(TILE_LOGS)/3_place.log 2>&1 || { tail -20 $(TILE_LOGS)/3_place.log; false; }
+	@cat $(TILE_DIR)/reports/3_place.slack.txt
+
+# layout stages after placement, each from the one before; the stage's
+# name and its script's
+define tile_stage
+$(TILE_DIR)/$(1).odb: $(TILE_STAMPS)/$(1).stamp
+	$(TILE_ENV) $(LAYOUT) flow/eq_tile/$(2).tcl \
+	  > $(TILE_LOGS)/$(1).log 2>&1 || { tail -20 $(TILE_LOGS)/$(1).log; false; }
+	@test -f $(TILE_DIR)/$(1).def
+	@cat $(TILE_DIR)/reports/$(1).slack.txt 2>/dev/null || true
+endef
+$(eval $(call tile_stage,4_1_cts,cts))
+$(eval $(call tile_stage,4_2_repair,repair))
+$(eval $(call tile_stage,5_1_grt,global_route))
+$(eval $(call tile_stage,5_2_route,route))
+$(eval $(call tile_stage,5_3_fill,fill))
+$(eval $(call tile_stage,6_final,final))
+
+# timing, clock tree and parasitics at each sign-off corner, one session each
+$(TILE_STAMPS)/report_%.done: $(TILE_STAMPS)/report.stamp
+	@rm -f $@
+	$(TILE_ENV) TILE_CORNER=$* $(LAYOUT) flow/eq_tile/final_report.tcl \
+	  > $(TILE_LOGS)/6_report_$*.log 2>&1 || { tail -20 $(TILE_LOGS)/6_report_$*.log; exit 1; }
+	@cat $(TILE_DIR)/reports/6_final_$*.slack.txt $(TILE_DIR)/reports/6_final.clock_$*.txt | tee $@
+
+# GDS from the final DEF and the kit's cell layouts. KLayout finds the LEF
+# files of a technology relative to the DEF, so the run-time copy of the
+# platform's technology names them by their full paths.
+$(TILE_DIR)/klayout.lyt: $(TILE_PLATFORM)/KLayout/asap7.lyt
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TILE_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(TILE_DIR)/6_final.gds: $(TILE_STAMPS)/gds.stamp $(TILE_DIR)/klayout.lyt
+	$(TILE_MERGE) -rd design_name=eq_tile -rd in_def=$(TILE_DIR)/6_final.def \
+	  -rd in_files="$(TILE_CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(TILE_DIR)/klayout.lyt \
+	  -rd out_file=$@ > $(TILE_LOGS)/6_gds.log 2>&1 || { tail -20 $(TILE_LOGS)/6_gds.log; rm -f $@; false; }
+	@grep -E "ERROR|All LEF cells|orphan" $(TILE_LOGS)/6_gds.log
+
+# checks: a pass file is written only when the check exits 0
+$(TILE_STAMPS)/equiv_synth.pass: $(TILE_STAMPS)/equiv_synth.stamp
+	@rm -f $@
+	$(EQUIVALENCE) $(TILE_DIR)/equiv_synth eq_tile $(TILE_DIR)/synth.v $(TILE_DIR)/synth_stages \
+	  $(TOOL_THREADS) $(TILE_RTL) > $(TILE_LOGS)/equiv_synth.log 2>&1 || { tail -5 $(TILE_LOGS)/equiv_synth.log; false; }
+	@tail -1 $(TILE_LOGS)/equiv_synth.log | tee $@
+
+$(TILE_STAMPS)/equiv_place.pass: $(TILE_STAMPS)/equiv_place.stamp
+	@rm -f $@
+	$(EQUIVALENCE) $(TILE_DIR)/equiv_place eq_tile $(TILE_DIR)/3_place.v $(TILE_DIR)/synth_stages \
+	  $(TOOL_THREADS) $(TILE_RTL) > $(TILE_LOGS)/equiv_place.log 2>&1 || { tail -5 $(TILE_LOGS)/equiv_place.log; false; }
+	@tail -1 $(TILE_LOGS)/equiv_place.log | tee $@
+
+$(TILE_STAMPS)/equiv_final.pass: $(TILE_STAMPS)/equiv_final.stamp
+	@rm -f $@
+	$(EQUIVALENCE) $(TILE_DIR)/equiv_final eq_tile $(TILE_DIR)/6_final.v $(TILE_DIR)/synth_stages \
+	  $(TOOL_THREADS) $(TILE_RTL) > $(TILE_LOGS)/equiv_final.log 2>&1 || { tail -5 $(TILE_LOGS)/equiv_final.log; false; }
+	@tail -1 $(TILE_LOGS)/equiv_final.log | tee $@
+
+$(TILE_STAMPS)/check_place.pass: $(TILE_STAMPS)/check_place.stamp
+	@rm -f $@
+	$(TILE_ENV) TILE_STAGE=3_place $(LAYOUT) scripts/check_floorplan.tcl \
+	  > $(TILE_LOGS)/check_place.log 2>&1 || { tail -20 $(TILE_LOGS)/check_place.log; false; }
+	@grep "^check:" $(TILE_LOGS)/check_place.log | tee $@
+
+# abstract and timing views of the final layout for the top, one session for
+# each corner
+$(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.stamp
+	@rm -f $@
+	for corner in $(TILE_CORNERS); do \
+	  $(TILE_ENV) TILE_CORNER=$$corner $(LAYOUT) flow/eq_tile/views.tcl \
+	    > $(TILE_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(TILE_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(TILE_DIR)/views | tee $@
+
+# constraints and taps of the placed tile, by the sign-off tool
+tile-early: tile-place
+	signoff run signoff/eq_tile.toml --early $(TILE_DIR)/3_place.def --out $(TILE_DIR)/signoff_early
+
+# the whole sign-off of the routed tile
+tile-signoff: tile-gds
+	signoff run signoff/eq_tile.toml --out build/signoff/eq_tile
+
+tile-clean:
+	rm -rf $(TILE_DIR)
+
+.DEFAULT_GOAL := $(tile_default_goal)
