@@ -161,7 +161,8 @@ staging write while a commit is pending      waits until the acknowledge is seen
                                              OKAY (after the core has sampled the staging set)
 COMMIT while a commit is pending             waits until the previous commit is no longer pending,
                                              then starts a new commit
-COMMIT with no group selected                OKAY, nothing happens
+COMMIT with no group selected                OKAY, no handshake starts; like any COMMIT it waits
+                                             while a commit is pending
 SWAP_PERIOD write of 1 to 4                  ERROR, register unchanged
 commit meets an engine write on one edge     the commit lands; the engine's write and its whole
                                              update are discarded

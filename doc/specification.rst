@@ -234,7 +234,10 @@ Core configuration
 The configuration group (``SWAP_PERIOD``, ``CTRL.ENGINE_EN``, ``TARGET``,
 ``RLS_FLOOR``, ``RLS_INIT``) has fabric registers reset by ``hresetn`` and
 core copies reset by core reset, both to the values in :doc:`interface`. The
-core copies change only by a commit that selects the group.
+core copies change only by a commit that selects the group. COMMIT freezes
+a copy of the configuration for the commit in flight, so writes to the
+configuration registers never wait. A SWAP_PERIOD write takes one wait
+state, because the refusal of 1 to 4 depends on the write data.
 
 RLS engine
 ----------
@@ -442,9 +445,11 @@ reset          minimum length               covers
 
 A core reset alone clears the data path, history, valid and swap lines, the
 shadow (to the reset set), the core configuration, the engine and the
-acknowledges. The fabric keeps its registers. A pending commit stays pending
-and the core takes it once it leaves reset; a commit that the core had
-already taken is lost with the rest of the shadow. During core reset the
+acknowledges. The fabric keeps its registers. A commit that the fabric
+still shows as pending (its acknowledge not yet seen) is taken again once
+the core leaves reset. A commit that had completed is lost with the rest of
+the shadow. The fabric sees the core reset through a synchronizer, two to
+three ``hclk`` cycles late at each end, and answers by that view. During core reset the
 fabric answers with ERROR any access that would have to wait for the core:
 a snapshot read, a staging write or COMMIT while a commit is pending, and
 any such access already waiting when the core reset is seen. The pending
