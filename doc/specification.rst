@@ -439,8 +439,11 @@ reset          minimum length               covers
                                             write (1), tile reset copy (1),
                                             bank load (1), margin for the
                                             fabric's view of the core reset
-``hresetn``    2 ``hclk`` cycles            the request withdrawal, which the
-                                            core sees within two of its cycles
+``hresetn``    6 ``hclk`` cycles            the request withdrawal and the round
+                                            trip of an acknowledge that the core
+                                            raised just before it saw the
+                                            withdrawal, so no stale acknowledge
+                                            is seen after the release
 ============== ============================ ===================================
 
 A core reset alone clears the data path, history, valid and swap lines, the

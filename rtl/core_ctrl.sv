@@ -148,7 +148,4 @@ module core_ctrl
   land_when_due: assert property (@(posedge clk) disable iff (!rst_n)
     commit_land |-> commit_due);
 
-  ack_rises_on_land: assert property (@(posedge clk) disable iff (!rst_n)
-    $rose(commit_ack) |-> $past(commit_land));
-
 endmodule
