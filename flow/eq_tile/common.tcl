@@ -34,9 +34,6 @@ set hold_margin 5
 set route_layers M2-M5
 set route_layer_adjustment 0.25
 
-# sign-off corners, each timed and written in a session of its own
-set final_corners {SS TT FF}
-
 # One proc loads the kit for any stage: one corner, or several as scenes.
 proc read_kit {corners} {
   read_lef $::tech_lef

@@ -7,7 +7,11 @@ load_stage 5_3_fill
 
 check_placement -verbose
 check_supplies
-drt::check_drc -output_file [report_file 6_final.drc.rpt]
+set drc_report [report_file 6_final.drc.rpt]
+drt::check_drc -output_file $drc_report
+if {[file size $drc_report] > 0} {
+  error "routing: design rule violations in $drc_report"
+}
 report_cells 6_final
 
 save_stage 6_final

@@ -1,0 +1,38 @@
+include = "signoff/eq_tile.limits.toml"
+design = "designs/eq_tile.json"
+
+[files]
+synth = "build/eq_tile/synth.v"
+def = "build/eq_tile/6_final.def"
+gds = "build/eq_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eq_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eq_tile_shift.sdc"]
+
+# port budgets from the mean clock arrival at the tile's registers
+[[timing.port]]
+name = "*"
+input_ns = [-0.02, 0.135]
+output_ns = [0.0, 0.561]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "dec_data*"
+output_ns = [0.0, 0.711]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into two chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile takes test_mode for a uniform port list; nothing inside needs it"
