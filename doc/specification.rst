@@ -452,7 +452,10 @@ acknowledges. The fabric keeps its registers. A commit that the fabric
 still shows as pending (its acknowledge not yet seen) is taken again once
 the core leaves reset. A commit that had completed is lost with the rest of
 the shadow. The fabric sees the core reset through a synchronizer, two to
-three ``hclk`` cycles late at each end, and answers by that view. During core reset the
+three ``hclk`` cycles late at each end, and answers by that view: for the
+fabric, a core reset ends when STATUS.CORE_IN_RESET reads 0, at most four
+``hclk`` cycles after ``core_rst_n`` rises, and an access from that cycle on
+is taken. During core reset the
 fabric answers with ERROR any access that would have to wait for the core:
 a snapshot read, a staging write or COMMIT while a commit is pending, and
 any such access already waiting when the core reset is seen. The pending
