@@ -1,0 +1,61 @@
+# Blackthorn-SVR: builds, checks and sign-off
+#
+# make            both levels to GDS and the hand-off views
+# make ci         the landing checks (the README's test command)
+# make signoff    every level from a clean checkout, sign-off and own checks
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include tools/top.mk
+include flow/eq_tile.mk
+include flow/blackthorn.mk
+include scripts/checks.mk
+
+PYTHON ?= python3
+HANDOFF := build/handoff
+
+.PHONY: all model cases ci ci-function ci-layout ci-early signoff signoff-tile signoff-top handoff
+
+all: tile-all top-all handoff
+
+# reference model
+model:
+	$(PYTHON) -m unittest discover model
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# landing checks
+ci: model ci-function ci-layout ci-early
+
+ci-function:
+	signoff run signoff/blackthorn.toml --only lock,design,bench,mutants --out build/signoff/ci_blackthorn
+	signoff run signoff/eq_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_eq_tile
+
+ci-layout: tile-place tile-check tile-equiv-synth tile-equiv-place
+
+ci-early: tile-early top-synth
+	signoff run signoff/blackthorn.toml --early build/blackthorn/1_synth.v --out build/signoff/ci_blackthorn_early
+
+# full sign-off, tile first: the top's levels check reads the tile's run
+signoff: signoff-tile signoff-top checks
+
+signoff-tile: tile-all
+	signoff run signoff/eq_tile.toml --out build/signoff/eq_tile
+
+signoff-top: top-all signoff-tile
+	signoff run signoff/blackthorn.toml --out build/signoff/blackthorn
+
+# views for chip integration
+handoff: tile-all top-all
+	mkdir -p $(HANDOFF)
+	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/blackthorn.gds
+	cp $(TOP_DIR)/6_final.v $(HANDOFF)/blackthorn.v
+	cp $(TOP_DIR)/6_final.def $(HANDOFF)/blackthorn.def
+	cp constraints/blackthorn_func.sdc constraints/blackthorn_shift.sdc $(HANDOFF)/
+	cp $(TILE_DIR)/views/eq_tile.lef $(TILE_DIR)/views/eq_tile_*.lib $(HANDOFF)/
+	cp $(TILE_DIR)/6_final.gds $(HANDOFF)/eq_tile.gds
+	cp $(TILE_DIR)/6_final.v $(HANDOFF)/eq_tile.v
+	cp $(TILE_DIR)/6_final_SS.spef $(HANDOFF)/eq_tile.spef
+	ls $(HANDOFF)

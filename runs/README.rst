@@ -1,0 +1,68 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. WNS and TNS are setup
+at the slow corner (SS, 5% derates, 27 ps uncertainty), hold is the worst
+hold slack over SS and FF, both in ps. Overflow is global-routing overflow,
+DRC the router's violations after detailed routing. Area is the standard
+cell area in um2. A dash means the stage did not produce the figure. Each
+run that decided something has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - t01
+     - 88aa211
+     - eq_tile
+     - synthesis at 7, 9, 11 taps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 829 / 927 / 1,023
+     - :doc:`t01_ffe_taps`
+   * - t02
+     - b9663a7
+     - eq_tile, 9 taps
+     - placement
+     - -4.9, then +29.0
+     - 0
+     - -
+     - -
+     - -
+     - 1,031
+     - :doc:`t02_tile_placement`
+   * - t03
+     - fc195c2
+     - eq_tile, 11 taps
+     - GDS and views
+     - +18.4 (flow), +27.1 (sign-off)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 1,130 (placed), 60.8% utilization
+     - :doc:`t03_tile_routed`
+   * - p01
+     - b9663a7
+     - blackthorn
+     - placement and replication
+     - -183 before replication, +28.5 after
+     - 0
+     - +21.4 (ideal clocks)
+     - -
+     - -
+     - channels 32.2% utilized
+     - :doc:`p01_top_placement`
