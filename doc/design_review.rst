@@ -29,8 +29,9 @@ First review
        shadow takes the reset set during core reset; minimum core reset
        length covers synchronizer, shadow write, tile reset copy and bank
        load.
-     - four-state reset simulation (``make xcheck``); bench ``reset_core``
-       (core reset one cycle after a swap, first decisions bit-exact)
+     - four-state reset simulation (``make xcheck``); bench ``core_reset``
+       (core reset at five points around a swap, first decisions
+       bit-exact): pass
    * - R2
      - A staging write right after COMMIT lands while the core samples the
        staging set, so the shadow takes part of the next set and copies can
@@ -38,8 +39,9 @@ First review
      - high
      - Staging writes and a second COMMIT wait until the acknowledge
        returns; four-phase handshake; commit-pending status bit.
-     - bench ``handshake`` (back-to-back staging writes after COMMIT at
-       every phase; resets in each handshake cycle)
+     - bench ``staging`` (back-to-back staging writes after COMMIT at every
+       eighth of the core cycle) and ``reset_sweep`` (core reset in each
+       hclk cycle of a commit and of a snapshot read): pass
    * - R3
      - Nothing loads the engine's weights from a committed inverse, so a
        commit is overwritten, and from a zero start the decision-directed
@@ -48,35 +50,38 @@ First review
      - high
      - A commit of the inverse loads the weights and resets the factor to
        ``RLS_INIT`` times the identity; engine enable bit; the commit wins.
-     - bench ``rls`` (bring-up on a rotated, PDL-impaired channel,
-       bit-exact weights and factor; commit meeting an engine write)
+     - bench ``rls`` (bring-up on a rotated, PDL-impaired channel, weights
+       and factor bit-exact with the model) and ``rls_review`` (commits
+       swept across the engine's write): pass
    * - R4
      - With a swap period of 1 to 4 every edge lies in the swap window, so
        deferred writes never land and COMMIT hangs.
      - medium
      - Least nonzero period is the window plus one (5), a package constant;
        smaller nonzero values get ERROR.
-     - bench ``periods`` (0, 1, 4, 5, 6 with a commit in every phase)
+     - bench ``swap`` (1 to 4 refused, commits in every phase of periods
+       5 and 6, period 0): pass
    * - R5
      - The history has no reset, so the first word after reset uses unknown
        or stale samples in tiles 0 to 3.
      - medium
      - History cleared by core reset and advanced only on valid words.
-     - bench ``reset_core`` and ``workload`` (first word after each reset,
-       gaps in ``adc_valid``)
+     - bench ``core_reset`` (first words after each reset bit-exact, gaps
+       in ``adc_valid``): pass
    * - R6
      - The engine's first slot can fall on an invalid word and take X or a
        symbol from invalid input.
      - medium
      - The engine captures only valid words; a slot on an invalid word
        waits for the next valid one.
-     - bench ``rls_slot`` (invalid word at the slot)
+     - bench ``rls`` (invalid words at capture slots): pass
    * - R7
      - A synchronized fabric reset drops the first transfer after release.
      - medium
      - ``hresetn`` is the fabric domain's synchronous reset, used directly
        and timed as an input.
-     - bench ``reset_fabric`` (access in the first cycle after release)
+     - bench ``fabric_reset`` (access in the first cycle after release):
+       pass
    * - R8
      - One name for both FFE stages hid a large slack spread, and wire-only
        top stages would sit far above the tile stages.
@@ -135,7 +140,8 @@ Second review
      - COMMIT selects groups (taps, inverse, thresholds, configuration);
        unselected groups keep their values and only an inverse commit loads
        the engine.
-     - bench ``rls`` (threshold-only commit leaves WEIGHT unchanged)
+     - bench ``rls_review`` (threshold-only commit leaves WEIGHT
+       unchanged): pass
    * - S2
      - After an inverse commit the engine trained on decisions made with
        the old inverse, and an update already running wrote results from
@@ -144,15 +150,16 @@ Second review
      - An inverse commit cancels the update in progress; captures wait
        until the first word computed with the committed set is in
        ``ffe_b``.
-     - bench ``rls`` (inverse commit during an update; UPDATE_COUNT and
-       WEIGHT after it)
+     - bench ``rls_review`` (inverse commit during an update, hold with
+       swaps stopped): pass
    * - S3
      - A core reset during a pending commit stalled every staging write
        with wait states for the whole reset, which can hang the bus.
      - high
      - During core reset, accesses that would wait end with ERROR and
        change nothing; the pending commit still stands.
-     - bench ``reset_core`` (staging write and COMMIT during core reset)
+     - bench ``core_reset`` (staging write and COMMIT during a long core
+       reset end with ERROR; the pending commit lands after it): pass
    * - S4
      - With the light lost and valid high, each update only divides the
        factor by the square root of the forgetting factor, which doubles it
@@ -160,8 +167,8 @@ Second review
      - high
      - Updates with regressor energy under ``RLS_FLOOR`` are skipped whole;
        every factor entry saturates at 16 bits.
-     - bench ``rls`` (loss of light: SKIP_COUNT, FACTOR unchanged); model
-       unit test of saturation with a zero floor
+     - bench ``rls`` (loss of light: SKIP_COUNT counts, FACTOR unchanged;
+       saturation case with a zero floor): pass
    * - S5
      - The output budget was read as including the clock insertion across
        the die, and an east-edge register would be a wire-only stage.
