@@ -38,8 +38,10 @@ ci-layout: tile-place tile-check tile-equiv-synth tile-equiv-place
 ci-early: tile-early top-synth
 	signoff run signoff/blackthorn.toml --early build/blackthorn/1_synth.v --out build/signoff/ci_blackthorn_early
 
-# full sign-off, tile first: the top's levels check reads the tile's run
-signoff: signoff-tile signoff-top checks
+# full sign-off, tile first: the top's levels check reads the tile's run,
+# and the own checks read both runs' netlists and parasitics
+signoff: signoff-top
+	$(MAKE) checks
 
 signoff-tile: tile-all
 	signoff run signoff/eq_tile.toml --out build/signoff/eq_tile

@@ -1,0 +1,136 @@
+# Project checks beside the sign-off command
+#
+# The targets are phony: each runs again on whatever the builds hold at the
+# time, prints a PASS or FAIL line, and fails make on FAIL.
+
+ifndef SIMULATE
+include tools/checks.mk
+endif
+
+checks_default_goal := $(.DEFAULT_GOAL)
+
+CHECKS_DIR ?= build/checks
+CHECK_TILE_DIR ?= build/eq_tile
+CHECK_TOP_DIR ?= build/blackthorn
+CHECK_SIGNOFF_DIR ?= build/signoff
+CHECK_TILE_LEF ?= $(CHECK_TILE_DIR)/views/eq_tile.lef
+CHECK_TILE_LIB ?= $(CHECK_TILE_DIR)/views/eq_tile_SS.lib
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# The tile's stitched netlist, final where it is routed, and the top's latest
+# stage. They are looked up when a recipe starts, since the sign-off target
+# builds both levels in the same make run, and make's own file cache would
+# miss what the earlier recipes wrote.
+latest = $(lastword $(sort $(shell ls -d $(1) 2>/dev/null)))
+CHECK_TILE_NETLIST ?= $(or $(call latest,$(CHECK_TILE_DIR)/3_place.v $(CHECK_TILE_DIR)/6_final.v),$(CHECK_TILE_DIR)/6_final.v)
+CHECK_TOP_STAGE ?= $(basename $(notdir $(call latest,$(CHECK_TOP_DIR)/[0-9]_*.odb)))
+CHECK_TOP_DB = $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb
+
+.PHONY: checks scancheck-tile scancheck-top xcheck flat balance replication metrics \
+        check-top-netlist check-flat-SS check-flat-FF check-replication-final check-replication-rebuild
+
+checks: scancheck-tile scancheck-top xcheck flat balance metrics replication
+
+# netlist and estimated parasitics of the top's latest stage
+check-top-netlist:
+	@mkdir -p $(CHECKS_DIR)/top
+	@test -f "$(CHECK_TOP_DB)" || { echo "FAIL: no layout of the top in $(CHECK_TOP_DIR)"; exit 1; }
+	@echo "netlist of $(CHECK_TOP_DB)"
+	@NETLIST_DB=$(CHECK_TOP_DB) NETLIST_OUT=$(CHECKS_DIR)/top/netlist.v NETLIST_SPEF=$(CHECKS_DIR)/top/estimated.spef \
+	  TILE_LIB=$(CHECK_TILE_LIB) $(CHECK_LAYOUT) scripts/write_top_netlist.tcl > $(CHECKS_DIR)/top/netlist.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/top/netlist.log; echo "FAIL: no netlist of $(CHECK_TOP_DB)"; exit 1; }
+
+# scan shift through every chain, each tile as its gate netlist
+scancheck-tile:
+	python3 scripts/check_scan.py --netlist $(CHECK_TILE_NETLIST) --top eq_tile --clocks core_clk \
+	  --models $(CELL_MODELS) --work $(CHECKS_DIR)/scan_tile --simulate "$(SIMULATE_GATES) $(TOOL_THREADS)"
+
+scancheck-top: check-top-netlist
+	python3 scripts/check_scan.py --netlist $(CHECKS_DIR)/top/netlist.v --netlist $(CHECK_TILE_NETLIST) \
+	  --top blackthorn --clocks core_clk,hclk --models $(CELL_MODELS) --work $(CHECKS_DIR)/scan_top \
+	  --simulate "$(SIMULATE_GATES) $(TOOL_THREADS)"
+
+# four-state reset of the RTL: packages and the clock gate's model first
+XCHECK_RTL ?= rtl
+XCHECK_FIRST := $(addprefix $(XCHECK_RTL)/,bt_pkg.sv eq_tile_pkg.sv ICGx1_ASAP7_75t_R.sv)
+XCHECK_FILES = $(XCHECK_FIRST) $(filter-out $(XCHECK_FIRST),$(sort $(wildcard $(XCHECK_RTL)/*.sv))) \
+  tests/xcheck/blackthorn_xcheck_tb.sv
+
+xcheck:
+	python3 scripts/run_bench.py --name XCHECK --pass-line "XCHECK PASS" --top blackthorn_xcheck_tb \
+	  --work $(CHECKS_DIR)/xcheck --simulate "$(SIMULATE) $(TOOL_THREADS)" $(XCHECK_FILES)
+
+# Flat timing reads both levels as the sign-off runs wrote them. Until the
+# top has had one, its latest stage stands in with estimated parasitics and
+# ideal clocks, which the verdicts refuse.
+FLAT_TILE_NETLIST ?= $(CHECK_SIGNOFF_DIR)/eq_tile/layout/final.v
+FLAT_TOP_NETLIST ?= $(CHECK_SIGNOFF_DIR)/blackthorn/layout/final.v
+flat_mode = $(if $(call latest,$(FLAT_TOP_NETLIST)),routed,placed)
+flat_top_netlist = $(if $(filter routed,$(flat_mode)),$(FLAT_TOP_NETLIST),$(CHECKS_DIR)/top/netlist.v)
+flat_top_spef = $(if $(filter routed,$(flat_mode)),$(CHECK_SIGNOFF_DIR)/blackthorn/parasitics/$(1).spef,$(CHECKS_DIR)/top/estimated.spef)
+
+check-flat-SS check-flat-FF: check-flat-%: check-top-netlist
+	@mkdir -p $(CHECKS_DIR)/flat
+	@rm -f $(CHECKS_DIR)/flat/$*.txt
+	@echo "flat timing at $*, top $(flat_mode)"
+	@FLAT_CORNER=$* FLAT_MODE=$(flat_mode) FLAT_REPORT=$(CHECKS_DIR)/flat/$* \
+	  FLAT_TOP_NETLIST=$(flat_top_netlist) FLAT_TOP_SPEF=$(call flat_top_spef,$*) \
+	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(CHECK_SIGNOFF_DIR)/eq_tile/parasitics/$*.spef \
+	  $(CHECK_LAYOUT) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$*.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/flat/$*.log; echo "FAIL: flat timing at $* did not run"; exit 1; }
+
+flat: check-flat-SS check-flat-FF
+	python3 scripts/check_flat.py $(CHECKS_DIR)/flat/SS.txt $(CHECKS_DIR)/flat/FF.txt
+
+balance: check-flat-SS
+	python3 scripts/check_balance.py $(CHECKS_DIR)/flat/SS.txt
+
+# The top's replication check on its latest stage, and a clean build of the
+# top through replication that must make the same copies. The clean build
+# takes the tile's views as they stand and never rebuilds the tile.
+CHECK_TOP_ENV = TOP_BUILD=$(CHECK_TOP_DIR) TOP_THREADS=$(TOOL_THREADS) TILE_LEF=$(CHECK_TILE_LEF) TILE_LIB=$(CHECK_TILE_LIB)
+REBUILD_DIR = $(CHECKS_DIR)/rebuild
+
+replication: check-replication-final check-replication-rebuild
+	python3 scripts/compare_replication.py $(CHECK_TOP_DIR)/reports/replication.tsv $(REBUILD_DIR)/reports/replication.tsv
+
+check-replication-final:
+	@mkdir -p $(CHECKS_DIR)
+	@test -f "$(CHECK_TOP_DB)" || { echo "REPLICATION FAIL: no layout of the top in $(CHECK_TOP_DIR)"; exit 1; }
+	@echo "replication rules on $(CHECK_TOP_DB)"
+	@$(CHECK_TOP_ENV) TOP_STAGE=$(CHECK_TOP_STAGE) $(CHECK_LAYOUT) scripts/check_replication.tcl \
+	  > $(CHECKS_DIR)/replication_final.log 2>&1 \
+	  || { grep "^check" $(CHECKS_DIR)/replication_final.log; tail -3 $(CHECKS_DIR)/replication_final.log; \
+	       echo "REPLICATION FAIL: $(CHECK_TOP_STAGE) breaks the replication rules"; exit 1; }
+	@grep "^check:" $(CHECKS_DIR)/replication_final.log
+	@echo "replication rules hold on $(CHECK_TOP_STAGE)"
+
+check-replication-rebuild:
+	rm -rf $(REBUILD_DIR)
+	@mkdir -p $(CHECKS_DIR)
+	@echo "clean build of the top through replication in $(REBUILD_DIR)"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-replicate TOP_DIR=$(REBUILD_DIR) TOP_TILE_READY= \
+	  > $(CHECKS_DIR)/rebuild.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/rebuild.log; echo "REPLICATION FAIL: the clean build of the top stopped"; exit 1; }
+
+# threshold mix, utilization and clock tree of both levels, and the bench
+# latency from the sign-off runs
+METRICS_TOP_SPEF ?= $(call latest,$(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE)_SS.spef)
+
+metrics:
+	@mkdir -p $(CHECKS_DIR)/metrics
+	@rm -f $(CHECKS_DIR)/metrics/*.txt
+	METRICS_LEVEL=eq_tile METRICS_DB=$(CHECK_TILE_DIR)/6_final.odb METRICS_SPEF=$(CHECK_TILE_DIR)/6_final_SS.spef \
+	  METRICS_SDC=constraints/eq_tile_func.sdc METRICS_OUT=$(CHECKS_DIR)/metrics/eq_tile.txt \
+	  $(CHECK_LAYOUT) scripts/layout_metrics.tcl > $(CHECKS_DIR)/metrics/eq_tile.log 2>&1 \
+	  || { tail -3 $(CHECKS_DIR)/metrics/eq_tile.log; rm -f $(CHECKS_DIR)/metrics/eq_tile.txt; }
+	METRICS_LEVEL=blackthorn METRICS_DB=$(CHECK_TOP_DB) METRICS_TILE_LIB=$(CHECK_TILE_LIB) \
+	  $(if $(METRICS_TOP_SPEF),METRICS_SPEF=$(METRICS_TOP_SPEF)) \
+	  METRICS_SDC=constraints/blackthorn_func.sdc METRICS_OUT=$(CHECKS_DIR)/metrics/blackthorn.txt \
+	  $(CHECK_LAYOUT) scripts/layout_metrics.tcl > $(CHECKS_DIR)/metrics/blackthorn.log 2>&1 \
+	  || { tail -3 $(CHECKS_DIR)/metrics/blackthorn.log; rm -f $(CHECKS_DIR)/metrics/blackthorn.txt; }
+	python3 scripts/check_metrics.py --layout $(CHECKS_DIR)/metrics/eq_tile.txt $(CHECKS_DIR)/metrics/blackthorn.txt \
+	  --signoff $(CHECK_SIGNOFF_DIR)/eq_tile/report.json $(CHECK_SIGNOFF_DIR)/blackthorn/report.json \
+	  --out $(CHECKS_DIR)/metrics.txt
+
+.DEFAULT_GOAL := $(checks_default_goal)
