@@ -80,3 +80,23 @@ The top's budgets are the specification's: ``adc_*`` inputs 320 ps,
 mean clock arrival at the port registers. ``hresetn`` drives HREADYOUT and
 HRESP in the same cycle as it is sampled, so it gets 500 ps, not the bus's
 1,000 ps. ``core_rst_n`` is bounded to its synchronizer.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The outlines at
+freeze are:
+
+========== ========================= =================================
+level      outline                   basis
+========== ========================= =================================
+eq_tile    49.194 x 49.41 um         58% utilization of the 11-tap
+                                     netlist with scan and 12% margin
+blackthorn 379.08 x 189.54 um        6 x 3 tile sites, channels of
+                                     11.988 um (columns) and 10.26 um
+                                     (rows)
+========== ========================= =================================
+
+Both outlines are held by goals in the sign-off configurations. After the
+freeze, an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.

@@ -36,3 +36,14 @@ reason = "scan flops are swapped in and stitched into two chains after placement
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile takes test_mode for a uniform port list; nothing inside needs it"
+
+# outline at RTL freeze: 58% utilization of the 11-tap netlist, aspect 1:1
+[[goal]]
+figure = "die_width_um"
+min = 49.19
+max = 49.2
+
+[[goal]]
+figure = "die_height_um"
+min = 49.4
+max = 49.42
