@@ -15,7 +15,7 @@ include scripts/checks.mk
 PYTHON ?= python3
 HANDOFF := build/handoff
 
-.PHONY: all model cases ci ci-function ci-layout ci-early signoff signoff-tile signoff-top handoff
+.PHONY: all model cases ci ci-function-top ci-function-tile ci-layout ci-layout-early ci-early signoff signoff-tile signoff-top handoff
 
 all: tile-all top-all handoff
 
@@ -26,12 +26,19 @@ model:
 cases:
 	$(PYTHON) model/make_cases.py
 
-# landing checks
-ci: model ci-function ci-layout ci-early
+# Landing checks. The function checks of the two levels and the tile's
+# layout are independent, so make -j runs them side by side.
+ci: model
+	$(MAKE) -j 3 ci-function-top ci-function-tile ci-layout-early
 
-ci-function:
-	signoff run signoff/blackthorn.toml --only lock,design,bench,mutants --out build/signoff/ci_blackthorn
+ci-function-top:
+	signoff run signoff/blackthorn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_blackthorn
+
+ci-function-tile:
 	signoff run signoff/eq_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_eq_tile
+
+ci-layout-early: ci-layout
+	$(MAKE) ci-early
 
 ci-layout: tile-place tile-check tile-equiv-synth tile-equiv-place
 
