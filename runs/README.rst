@@ -66,3 +66,25 @@ run that decided something has a record beside this table.
      - -
      - channels 32.2% utilized
      - :doc:`p01_top_placement`
+   * - t04
+     - 8aa7215
+     - eq_tile, 11 taps
+     - whole sign-off
+     - +26.8
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 1,401
+     - :doc:`t04_tile_signoff`
+   * - m01
+     - af3b106
+     - both
+     - mutants and coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`m01_mutants`
