@@ -546,6 +546,36 @@ module blackthorn_tb;
     if (chk.case_checked < chk.measured_words / 2)
       chk.fail($sformatf("only %0d of %0d words were checked against the model's case", chk.case_checked, chk.measured_words));
     $display("words %0d, checked against the model's case %0d", chk.measured_words, chk.case_checked);
+    datapath_limits();
+  endtask
+
+  // Booth digits, carry-save sums, rounding ties and saturation in every tile
+  task automatic datapath_limits();
+    int period = 16;
+    int number = 9;
+    write_config(period, 0);
+    for (int variant = 0; variant < 10; variant++) begin
+      chk.make_matched_set(number, variant);
+      write_set(number);
+      commit((variant == 0) ? ALL_GROUPS : SET_GROUPS);
+      chk.data_mode = DATA_MATCHED;
+      settle(2 * period);
+      wait_core(48);
+      number = (number == 9) ? 10 : 9;
+    end
+    for (int variant = 0; variant < 8; variant++) begin
+      chk.make_steered_set(number, variant);
+      write_set(number);
+      commit(SET_GROUPS);
+      settle(2 * period);
+      chk.steer_set = number;
+      chk.data_mode = DATA_STEERED;
+      wait_core(100);
+      number = (number == 9) ? 10 : 9;
+    end
+    settle();
+    start_datapath_case(1);
+    settle(period);
   endtask
 
   // --- swap periods
@@ -645,6 +675,28 @@ module blackthorn_tb;
     settle(200);
     snapshot_read(ADDR_CORE_PERIOD);
     snapshot_read(ADDR_SHADOW_INV);
+    write_register(ADDR_PERIOD, 5);
+    commit(GROUP_CFG);
+    settle(20);
+
+    // A period above 2**14 needs every bit of the swap counter. Idle words
+    // fill the wait, and valid ones are back well before the swap.
+    number = (number % 4) + 1;
+    write_set(number);
+    write_register(ADDR_PERIOD, 16385);
+    commit(ALL_GROUPS);
+    settle();
+    if (!chk.agreed() || chk.hypotheses[0].period != 16385) chk.fail("swap: the period of 16385 is not in use");
+    else begin
+      int swap_edge = chk.hypotheses[0].anchor;
+      chk.data_mode = DATA_IDLE;
+      wait_edge(swap_edge - 60);
+      start_datapath_case(1);
+      wait_edge(swap_edge + 40);
+      settle();
+      if (chk.hypotheses[0].tile_ffe != chk.hypotheses[0].shadow_ffe) chk.fail("swap: the tiles missed the swap at period 16385");
+      snapshot_read(ADDR_CORE_PERIOD);
+    end
     write_register(ADDR_PERIOD, 5);
     commit(GROUP_CFG);
     settle(20);
@@ -769,11 +821,15 @@ module blackthorn_tb;
     // threshold-only commit
     chk.make_set(6, 0);
     for (int t = 0; t < 3; t++) write_register(ADDR_STAGE_THR + 4 * t, threshold_word(6, t));
+    // a new floor in the fabric must wait for a commit of the configuration
+    write_register(ADDR_FLOOR, 'h1F_FFFF);
     wait_slot_window(4, 40);
     commit(GROUP_THR);
     wait_core(3 * RLS_SLOT);
     for (int n = 0; n < 9; n++) snapshot_read(ADDR_WEIGHT + 4 * n);
     snapshot_read(ADDR_UPDATES);
+    snapshot_read(ADDR_SKIPS);
+    write_register(ADDR_FLOOR, 1024);
 
     // inverse commit during an update
     chk.make_estimate(7, 0.05);
@@ -837,7 +893,52 @@ module blackthorn_tb;
     commit(GROUP_CFG);
     settle(RLS_SLOT);
     read_core_state();
+    engine_limits();
     report_engine();
+  endtask
+
+  task automatic wait_captures(int count);
+    int seen = 0;
+    int waited = 0;
+    int last = chk.hypotheses[0].last_capture;
+    while (seen < count) begin
+      wait_core(4);
+      waited += 4;
+      if (chk.hypotheses[0].last_capture != last) begin
+        last = chk.hypotheses[0].last_capture;
+        seen++;
+      end
+      if (waited > 2 * (count + 2) * RLS_SLOT) begin
+        chk.fail($sformatf("rls_review: %0d of %0d captures seen", seen, count));
+        return;
+      end
+    end
+  endtask
+
+  // The factor starts at its limit, a small regressor couples its rows, a
+  // dozen dark updates grow them back and a full-scale regressor then drives
+  // the row sums of the rotations into saturation. The weight update meets
+  // ties on odd weights on the way. The constants come from the reference
+  // model, and the words are constant so that each capture sees exactly them.
+  task automatic engine_limits();
+    chk.make_limit_set(11);
+    write_set(11);
+    write_config(rls_period, 1, 'h7FFF, 0, 32'hE020_E0A0);
+    chk.constant_sample = '{9, 10, 2};
+    chk.data_mode = DATA_CONSTANT;
+    wait_slot_window(4, 63 - rls_period - 24);
+    commit(ALL_GROUPS);
+    wait_captures(1);
+    chk.constant_sample = '{0, 0, 0};
+    wait_captures(12);
+    chk.constant_sample = '{24, -31, -32};
+    wait_captures(2);
+    settle(RLS_SLOT);
+    read_core_state();
+    write_register(ADDR_CTRL, 0);
+    wait_slot_window(6, 40);
+    commit(GROUP_CFG);
+    settle(RLS_SLOT);
   endtask
 
   // --- core reset

@@ -42,6 +42,9 @@ package bt_checker_pkg;
   localparam int DATA_ZERO = 3;
   localparam int DATA_CASE = 4;
   localparam int DATA_CASE_ALIGNED = 5;
+  localparam int DATA_CONSTANT = 6;
+  localparam int DATA_MATCHED = 7;
+  localparam int DATA_STEERED = 8;
 
   // model sets, by number
   localparam int SET_RESET = 0;
@@ -245,6 +248,161 @@ package bt_checker_pkg;
       set_thr[number] = set_thr[SET_RESET];
     endfunction
 
+    // ------------------------------------------------------------------ datapath and engine limits
+
+    int constant_sample [3] = '{0, 0, 0};
+    int steer_set = 0;
+    int steer_words = 0;
+
+    function int data_pick(int low, int high);
+      return low + int'(data_random() % (high - low + 1));
+    endfunction
+
+    function int round_ratio(int numerator, int denominator);
+      return int'($floor(real'(numerator) / real'(denominator) + 0.5));
+    endfunction
+
+    // A byte whose Booth windows (bits 2k+1 to 2k-1) all take pattern n, so that
+    // eight taps in a row hold every pattern of every digit between them.
+    function int booth_byte(int n);
+      bit [2:0] b = 3'(n);
+      logic [7:0] value = {b[2], b[0], b[1], b[0], b[2], b[1], b[0], b[1]};
+      return sign_extend(value, 8);
+    endfunction
+
+    // Every component has the same taps and each tributary subtracts two
+    // components, so a good tile gives a soft value of 0 and any difference
+    // between its components moves it by at least one step.
+    function void make_matched_set(int number, int variant);
+      int gains [10] = '{2047, -2048, 1365, -1366, 1093, -1707, 1536, -1025, 1707, -1093};
+      int gain = gains[variant % 10];
+      int other = (gain == -2048) ? 2047 : -gain;
+      int levels [3][3] = '{'{0, 1, 1}, '{-128, 0, 1}, '{0, 1, 127}};
+      for (int c = 0; c < 3; c++)
+        for (int i = 0; i < TAPS; i++)
+          set_ffe[number][c][i] = (variant < 8) ? booth_byte((variant + i) % 8) : (((variant + i) % 2) ? 127 : -128);
+      for (int n = 0; n < 9; n++) set_inv[number][n] = 0;
+      for (int t = 0; t < 3; t++) begin
+        set_inv[number][3 * t + t] = gain;
+        set_inv[number][3 * t + (t + 1) % 3] = other;
+        for (int l = 0; l < 3; l++) set_thr[number][3 * t + l] = levels[(t + variant) % 3][l];
+      end
+    endfunction
+
+    // Centre tap 1.0 and its neighbour 0.125, so that y = 8 x[2k-4] + x[2k-3]
+    // can be set per tile. Each tributary has one small odd coefficient that
+    // the stimulus uses to put the sum next to a rounding point.
+    function void make_steered_set(int number, int variant);
+      int odd_gains [6] = '{1, -1, 3, -3, 5, -7};
+      for (int c = 0; c < 3; c++)
+        for (int i = 0; i < TAPS; i++) set_ffe[number][c][i] = (i == CENTER_TAP) ? 64 : (i == CENTER_TAP - 1) ? 8 : 0;
+      for (int t = 0; t < 3; t++) begin
+        for (int c = 0; c < 3; c++) begin
+          int value = pick(-2048, 2047);
+          if (value > -64 && value < 64) value += 1024;
+          if (variant % 3 == 2) value = (pick(0, 1) == 1) ? 2047 : -2048;
+          set_inv[number][3 * t + c] = value;
+        end
+        set_inv[number][3 * t + (t + variant) % 3] = odd_gains[pick(0, 5)];
+        for (int l = 0; l < 3; l++) set_thr[number][3 * t + l] = pick(-100, 100);
+        if (variant % 4 == 1) set_thr[number][3 * t + pick(0, 2)] = 127;
+        if (variant % 4 == 3) set_thr[number][3 * t + pick(0, 2)] = -128;
+      end
+    endfunction
+
+    // centre tap near full scale, level 3 everywhere
+    function void make_limit_set(int number);
+      int inverse [9] = '{1455, -182, 346, 1160, -7, -2028, -676, -1551, -905};
+      for (int c = 0; c < 3; c++)
+        for (int i = 0; i < TAPS; i++) set_ffe[number][c][i] = (i == CENTER_TAP) ? 127 : 0;
+      set_inv[number] = inverse;
+      for (int n = 0; n < 9; n++) set_thr[number][n] = -128;
+    endfunction
+
+    function logic [575:0] constant_word();
+      logic [575:0] word;
+      for (int c = 0; c < 3; c++)
+        for (int j = 0; j < SAMPLES; j++) word[192 * c + 6 * j +: 6] = 6'(constant_sample[c]);
+      return word;
+    endfunction
+
+    // small samples with full-scale ones mixed in, the same on every component
+    function logic [575:0] matched_word();
+      logic [575:0] word;
+      int extremes [5] = '{-32, 31, -31, -16, 16};
+      for (int j = 0; j < SAMPLES; j++) begin
+        int sample = data_pick(-4, 3);
+        if (data_pick(0, 7) == 0) sample = extremes[data_pick(0, 4)];
+        for (int c = 0; c < 3; c++) word[192 * c + 6 * j +: 6] = 6'(sample);
+      end
+      return word;
+    endfunction
+
+    // y of one tile for a sum of tributary t on a rounding point of its
+    // thresholds, a few steps either side; now and then full scale instead
+    function void steer_tile(int t, output int y[3]);
+      int row [3];
+      int steer, first, second;
+      int threshold, target, tries;
+      for (int c = 0; c < 3; c++) row[c] = set_inv[steer_set][3 * t + c];
+      steer = 0;
+      for (int c = 1; c < 3; c++) if ((row[c] < 0 ? -row[c] : row[c]) < (row[steer] < 0 ? -row[steer] : row[steer])) steer = c;
+      first = (steer + 1) % 3;
+      second = (steer + 2) % 3;
+      if ((row[first] < 0 ? -row[first] : row[first]) < (row[second] < 0 ? -row[second] : row[second])) begin
+        first = (steer + 2) % 3;
+        second = (steer + 1) % 3;
+      end
+      for (int c = 0; c < 3; c++) y[c] = data_pick(-288, 279);
+      if (data_pick(0, 9) == 0) begin
+        for (int c = 0; c < 3; c++) y[c] = data_pick(0, 1) ? 279 : -288;
+        return;
+      end
+      threshold = set_thr[steer_set][3 * t + data_pick(0, 2)];
+      if (threshold == -128) return;
+      target = 2048 * threshold - 1024 + ((data_pick(0, 99) < 45) ? data_pick(-40, 8) : data_pick(-2, 2));
+      for (tries = 0; tries < 24; tries++) begin
+        int rest, residue, steered;
+        y[first] = data_pick(-288, 279);
+        rest = target - row[first] * y[first];
+        y[second] = round_ratio(rest, row[second]);
+        if (y[second] < -288 || y[second] > 279) continue;
+        residue = rest - row[second] * y[second];
+        steered = round_ratio(residue, row[steer]);
+        if (steered < -288 || steered > 279) continue;
+        y[steer] = steered;
+        return;
+      end
+      for (int c = 0; c < 3; c++) y[c] = data_pick(-288, 279);
+    endfunction
+
+    // Tile k reads its y from samples 2k-4 and 2k-3, so pair p of this word
+    // serves tile p + 2 of this word or tile p - 14 of the next one.
+    function logic [575:0] steered_word();
+      logic [575:0] word;
+      for (int p = 0; p < 16; p++) begin
+        int y [3];
+        steer_tile((p + steer_words) % 3, y);
+        for (int c = 0; c < 3; c++) begin
+          int coarse = round_ratio(y[c], 8) + data_pick(-2, 2);
+          int fine;
+          if (coarse < -32) coarse = -32;
+          if (coarse > 31) coarse = 31;
+          fine = y[c] - 8 * coarse;
+          if (fine < -32 || fine > 31) begin
+            coarse = round_ratio(y[c], 8);
+            if (coarse < -32) coarse = -32;
+            if (coarse > 31) coarse = 31;
+            fine = y[c] - 8 * coarse;
+          end
+          word[192 * c + 6 * (2 * p) +: 6] = 6'(coarse);
+          word[192 * c + 6 * (2 * p + 1) +: 6] = 6'(fine);
+        end
+      end
+      steer_words++;
+      return word;
+    endfunction
+
     // ------------------------------------------------------------------ model cases
 
     logic [576:0] case_stim [3][CASE_LINES];
@@ -310,6 +468,9 @@ package bt_checker_pkg;
     function logic [575:0] own_word();
       logic [575:0] word;
       int levels [3][16];
+      if (data_mode == DATA_CONSTANT) return constant_word();
+      if (data_mode == DATA_MATCHED) return matched_word();
+      if (data_mode == DATA_STEERED) return steered_word();
       if (data_mode == DATA_ZERO) return '0;
       if (data_mode != DATA_PAM4) begin
         for (int n = 0; n < 18; n++) word[32 * n +: 32] = data_random();
