@@ -6,6 +6,11 @@
 
 .DEFAULT_GOAL := all
 
+# the installed flow's platforms, where the environment doesn't name them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 include tools/tools.mk
 include tools/top.mk
 include flow/eq_tile.mk
