@@ -1,5 +1,5 @@
 name,figure,value
-eq_tile,bench_cycles,8077
+eq_tile,bench_cycles,11849
 eq_tile,bench_latency_cycles,5
 eq_tile,bench_throughput_gbps,108.108
 eq_tile,cell_area_um2,1401.27
@@ -9,7 +9,7 @@ eq_tile,excepted_endpoints,0
 eq_tile,exceptions,2
 eq_tile,hold_slack_ns,0.003677
 eq_tile,period_ns,0.888
-eq_tile,power_mw,3.99817
+eq_tile,power_mw,3.81611
 eq_tile,setup_slack_ns,0.026835
 eq_tile,synth_cells,7841
 eq_tile,timed_endpoints,3522
