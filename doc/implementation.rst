@@ -41,8 +41,9 @@ Top outline
 -----------
 
 The top is derived from the tile's LEF: six columns and three rows of tile
-sites with channels of 11.988 um between columns and 10.26 um between rows,
-which gives a die of 379.08 x 189.54 um, exactly 2:1. The keep-out is the
+sites with channels of at most 12 um. The tiles stand on the pitches of the
+top's M4 and M5 tracks, so that their pins lie on the router's tracks,
+which gives a die of 378.54 x 189.27 um, exactly 2:1. The keep-out is the
 northwest 50 x 50 um. The channels hold the ``adc`` copies and the shadow
 copies beside their tile.
 
@@ -92,11 +93,20 @@ level      outline                   basis
 ========== ========================= =================================
 eq_tile    49.194 x 49.41 um         58% utilization of the 11-tap
                                      netlist with scan and 12% margin
-blackthorn 379.08 x 189.54 um        6 x 3 tile sites, channels of
-                                     11.988 um (columns) and 10.26 um
-                                     (rows)
+blackthorn 378.54 x 189.27 um        6 x 3 tile sites, channels of at
+                                     most 12 um, tiles on the M4 and
+                                     M5 track pitches
 ========== ========================= =================================
 
 Both outlines are held by goals in the sign-off configurations. After the
 freeze, an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit.
+
+Clock tree at the top
+---------------------
+
+The top's tree is built against each tile's insertion delay from its
+timing view (R9): the tiles' clock pins are reached 256 to 276 ps after the
+source at SS, and their flops 406 to 428 ps, against 405 to 439 ps for the
+top's own registers. The port registers lie within 17.9 ps of the mean
+arrival.
