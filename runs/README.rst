@@ -88,3 +88,25 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`m01_mutants`
+   * - t05
+     - 10ecfa3
+     - eq_tile, 11 taps
+     - whole sign-off, SIGNOFF PASS
+     - +26.8
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 1,401
+     - :doc:`t05_tile_pass`
+   * - p02
+     - layout of 02:38
+     - blackthorn
+     - GDS; sign-off of timing, layout, decks, logic
+     - +22.2
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 7,937; SLVT 30.4%
+     - :doc:`p02_top_routed`
