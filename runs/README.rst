@@ -110,3 +110,14 @@ run that decided something has a record beside this table.
      - 0
      - 7,937; SLVT 30.4%
      - :doc:`p02_top_routed`
+   * - ci01
+     - 10ecfa3
+     - both
+     - CI on a clean clone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci01_clean_clone`
