@@ -39,6 +39,10 @@ set_input_delay {*}$core_edge -min 0 $core_inputs
 set_output_delay {*}$core_edge -max 3000 $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
+# The synchronizer stages absorb the release of the core reset, and shift
+# bypasses their output, so the pin's way into them has no removal check.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_reset_sync.stage_*]
+
 # fabric domain, with chain 47 and the bus
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn scan_in[47]}]
 set fabric_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[47]}]
@@ -51,6 +55,8 @@ set_output_delay {*}$fabric_edge -min 0 $fabric_outputs
 # holds one clock domain. They keep the functional bound scaled to this
 # period and have no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+
+# the same bound and no hold check from the core domain to the fabric
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

@@ -1,4 +1,4 @@
-# blackthorn top: synthesis to placement and replication, with checks
+# blackthorn top: synthesis to GDS, with checks
 #
 # Each stage has a stamp that holds the hash of its inputs and changes only
 # when they do, so make redoes the stages whose inputs changed in content.
@@ -23,27 +23,46 @@ TOP_MODES := $(TOP_SDC) constraints/blackthorn_shift.sdc
 TOP_TILE_VIEWS ?= build/eq_tile/views
 TOP_TILE_LEF := $(TOP_TILE_VIEWS)/eq_tile.lef
 TOP_TILE_LIB := $(TOP_TILE_VIEWS)/eq_tile_SS.lib
-TOP_COMMON := flow/asap7.tcl flow/blackthorn/settings.tcl flow/blackthorn/common.tcl
-TOP_ENV := TOP_BUILD=$(TOP_DIR) TOP_THREADS=$(TOOL_THREADS) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
+TOP_TILE_LIBS := $(foreach corner,SS TT FF,$(TOP_TILE_VIEWS)/eq_tile_$(corner).lib)
+TOP_TILE_GDS ?= build/eq_tile/6_final.gds
+TOP_CORNERS := SS TT FF
+TOP_HOOK_FILES := $(wildcard $(addprefix $(LAYOUT_HOOKS)/,estimates.tcl place_settings.tcl long_nets.tcl \
+  top_clock_tree.tcl repair_settings.tcl routed_repair.tcl))
+TOP_COMMON := flow/asap7.tcl flow/blackthorn/settings.tcl flow/blackthorn/common.tcl $(TOP_HOOK_FILES)
+TOP_ENV := TOP_BUILD=$(TOP_DIR) TOP_THREADS=$(TOOL_THREADS) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
+  TOP_HOOKS=$(LAYOUT_HOOKS)
+TOP_ROUTE_ENV := $(subst TOP_THREADS=$(TOOL_THREADS),TOP_THREADS=$(TOP_ROUTE_THREADS),$(TOP_ENV))
 TOP_PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # the tile's views come from its own flow when that is included too
 TOP_TILE_READY := $(if $(TILE_STAMPS),$(TILE_STAMPS)/views.done)
 
-TOP_STAGES := 2_1_floorplan 2_2_scan 2_3_pdn 2_4_pins 3_1_place 3_2_replicate
+# kit files of the GDS merge
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_KIT_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+TOP_CELL_GDS := $(foreach flavor,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+TOP_MERGE = klayout -zz -r flow/blackthorn/gds_merge.py
 
-.PHONY: top-all top-synth top-floorplan top-place top-replicate top-check top-check-floorplan \
-        top-check-replication top-check-constraints top-pictures top-early top-clean top-stamps
+.PHONY: top-all top-synth top-floorplan top-place top-replicate top-cts top-route top-final top-reports \
+        top-gds top-check top-check-floorplan top-check-replication top-check-constraints top-check-final \
+        top-pictures top-early top-signoff-layout top-signoff top-clean top-stamps
 
-top-all: top-replicate top-check top-pictures
+top-all: top-gds top-reports top-check top-pictures
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_4_pins.odb
 top-place: $(TOP_DIR)/3_1_place.odb
 top-replicate: $(TOP_DIR)/3_2_replicate.odb
-top-check: top-check-floorplan top-check-replication top-check-constraints
+top-cts: $(TOP_DIR)/4_2_repair.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-reports: $(foreach corner,$(TOP_CORNERS),$(TOP_STAMPS)/report_$(corner).done)
+top-gds: $(TOP_DIR)/6_final.gds
+top-check: top-check-floorplan top-check-replication top-check-constraints top-check-final
 top-check-floorplan: $(TOP_STAMPS)/check_floorplan.pass
-top-check-replication: $(TOP_STAMPS)/check_replication.pass
+top-check-replication: $(TOP_STAMPS)/check_replication.pass $(TOP_STAMPS)/check_replication_final.pass
 top-check-constraints: $(TOP_STAMPS)/check_func.pass $(TOP_STAMPS)/check_shift.pass
+top-check-final: $(TOP_STAMPS)/check_final.pass
 top-pictures: $(TOP_STAMPS)/pictures.done
 
 top-stamps:
@@ -75,6 +94,45 @@ $(TOP_STAMPS)/3_2_replicate.stamp: top-stamps $(TOP_DIR)/3_1_place.odb
 	@scripts/stamp.sh $@ $(TOP_DIR)/3_1_place.odb $(TOP_COMMON) $(TOP_SDC) flow/blackthorn/replicate.tcl \
 	  flow/blackthorn/scan_stitch.tcl flow/blackthorn/regions.tcl flow/blackthorn/reports.tcl -- $(LAYOUT)
 
+$(TOP_STAMPS)/4_1_cts.stamp: top-stamps $(TOP_DIR)/3_2_replicate.odb
+	@scripts/stamp.sh $@ $(TOP_DIR)/3_2_replicate.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS) flow/blackthorn/cts.tcl \
+	  flow/blackthorn/regions.tcl flow/blackthorn/reports.tcl -- $(LAYOUT)
+
+$(TOP_STAMPS)/4_2_repair.stamp: top-stamps $(TOP_DIR)/4_1_cts.odb
+	@scripts/stamp.sh $@ $(TOP_DIR)/4_1_cts.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS) flow/blackthorn/repair.tcl \
+	  flow/blackthorn/regions.tcl flow/blackthorn/reports.tcl -- $(LAYOUT)
+
+$(TOP_STAMPS)/5_1_grt.stamp: top-stamps $(TOP_DIR)/4_2_repair.odb
+	@scripts/stamp.sh $@ $(TOP_DIR)/4_2_repair.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS) flow/blackthorn/global_route.tcl \
+	  flow/blackthorn/regions.tcl flow/blackthorn/reports.tcl -- $(LAYOUT)
+
+$(TOP_STAMPS)/5_2_route.stamp: top-stamps $(TOP_DIR)/5_1_grt.odb
+	@scripts/stamp.sh $@ $(TOP_DIR)/5_1_grt.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS) flow/blackthorn/route.tcl \
+	  flow/blackthorn/regions.tcl flow/blackthorn/reports.tcl -- $(LAYOUT_ROUTE)
+
+$(TOP_STAMPS)/5_3_fill.stamp: top-stamps $(TOP_DIR)/5_2_route.odb
+	@scripts/stamp.sh $@ $(TOP_DIR)/5_2_route.odb $(TOP_COMMON) $(TOP_SDC) flow/blackthorn/fill.tcl -- $(LAYOUT)
+
+$(TOP_STAMPS)/6_final.stamp: top-stamps $(TOP_DIR)/5_3_fill.odb
+	@scripts/stamp.sh $@ $(TOP_DIR)/5_3_fill.odb $(TOP_COMMON) $(TOP_SDC) flow/blackthorn/final.tcl \
+	  flow/blackthorn/regions.tcl flow/blackthorn/reports.tcl -- $(LAYOUT)
+
+$(TOP_STAMPS)/report.stamp: top-stamps $(TOP_DIR)/6_final.odb
+	@scripts/stamp.sh $@ $(TOP_DIR)/6_final.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS) flow/blackthorn/final_report.tcl \
+	  flow/blackthorn/regions.tcl flow/blackthorn/reports.tcl -- $(LAYOUT)
+
+$(TOP_STAMPS)/gds.stamp: top-stamps $(TOP_DIR)/6_final.odb
+	@scripts/stamp.sh $@ $(TOP_DIR)/6_final.def $(TOP_PLATFORM)/KLayout/asap7.lyt $(TOP_CELL_GDS) $(TOP_TILE_LEF) \
+	  $(TOP_TILE_GDS) flow/blackthorn/gds_merge.py -- $(TOP_MERGE)
+
+$(TOP_STAMPS)/check_replication_final.stamp: top-stamps $(TOP_DIR)/6_final.odb
+	@scripts/stamp.sh $@ $(TOP_DIR)/6_final.def scripts/check_replication.tcl flow/blackthorn/regions.tcl \
+	  $(TOP_COMMON) -- $(LAYOUT)
+
+$(TOP_STAMPS)/check_final.stamp: top-stamps $(TOP_DIR)/6_final.odb
+	@scripts/stamp.sh $@ $(TOP_DIR)/6_final.def scripts/check_top_final.tcl flow/blackthorn/regions.tcl \
+	  flow/blackthorn/reports.tcl $(TOP_COMMON) -- $(LAYOUT)
+
 $(TOP_STAMPS)/check_floorplan.stamp: top-stamps $(TOP_DIR)/3_2_replicate.odb
 	@scripts/stamp.sh $@ $(TOP_DIR)/3_2_replicate.def scripts/check_top_floorplan.tcl $(TOP_COMMON) -- $(LAYOUT)
 
@@ -86,8 +144,8 @@ $(TOP_STAMPS)/check_%.stamp: top-stamps $(TOP_DIR)/3_2_replicate.odb
 	@scripts/stamp.sh $@ $(TOP_DIR)/3_2_replicate.def constraints/blackthorn_$*.sdc scripts/check_top_constraints.tcl \
 	  $(TOP_COMMON) -- $(LAYOUT)
 
-$(TOP_STAMPS)/pictures.stamp: top-stamps $(TOP_DIR)/3_2_replicate.odb
-	@scripts/stamp.sh $@ $(TOP_DIR)/2_4_pins.def $(TOP_DIR)/3_2_replicate.def scripts/top_picture.tcl -- $(TOP_PICTURE)
+$(TOP_STAMPS)/pictures.stamp: top-stamps $(TOP_DIR)/6_final.odb
+	@scripts/stamp.sh $@ $(foreach stage,$(TOP_PICTURES),$(TOP_DIR)/$(stage).def) scripts/top_picture.tcl -- $(TOP_PICTURE)
 
 # synthesis
 $(TOP_DIR)/1_synth.v: $(TOP_STAMPS)/1_synth.stamp
@@ -96,12 +154,14 @@ $(TOP_DIR)/1_synth.v: $(TOP_STAMPS)/1_synth.stamp
 	cp $(TOP_DIR)/synth/synth.v $@
 	@cat $(TOP_DIR)/synth/reports/synth_results.txt
 
-# layout stages, each from the one before; the stage's name is its script's
+# layout stages, each from the one before; the stage's name, its script's,
+# and for the long ones their environment and command
 define top_stage
 $(TOP_DIR)/$(1).odb: $(TOP_STAMPS)/$(1).stamp
-	$(TOP_ENV) $(LAYOUT) flow/blackthorn/$(2).tcl \
+	$(or $(3),$(TOP_ENV)) $(or $(4),$(LAYOUT)) flow/blackthorn/$(2).tcl \
 	  > $(TOP_LOGS)/$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/$(1).log; false; }
 	@test -f $(TOP_DIR)/$(1).def
+	@cat $(TOP_DIR)/reports/$(1).slack.txt 2>/dev/null || true
 endef
 $(eval $(call top_stage,2_1_floorplan,floorplan))
 $(eval $(call top_stage,2_2_scan,scan_swap))
@@ -109,6 +169,31 @@ $(eval $(call top_stage,2_3_pdn,pdn))
 $(eval $(call top_stage,2_4_pins,pins))
 $(eval $(call top_stage,3_1_place,place))
 $(eval $(call top_stage,3_2_replicate,replicate))
+$(eval $(call top_stage,4_1_cts,cts))
+$(eval $(call top_stage,4_2_repair,repair))
+$(eval $(call top_stage,5_1_grt,global_route))
+$(eval $(call top_stage,5_2_route,route,$(TOP_ROUTE_ENV),$(LAYOUT_ROUTE)))
+$(eval $(call top_stage,5_3_fill,fill))
+$(eval $(call top_stage,6_final,final))
+
+# timing, clock tree and parasitics at each sign-off corner, one session each
+$(TOP_STAMPS)/report_%.done: $(TOP_STAMPS)/report.stamp
+	@rm -f $@
+	$(TOP_ENV) TOP_CORNER=$* $(LAYOUT) flow/blackthorn/final_report.tcl \
+	  > $(TOP_LOGS)/6_report_$*.log 2>&1 || { tail -20 $(TOP_LOGS)/6_report_$*.log; exit 1; }
+	@cat $(TOP_DIR)/reports/6_final_$*.slack.txt $(TOP_DIR)/reports/6_final_$*.clock.txt | tee $@
+
+# GDS from the final DEF, the kit's cell layouts and the tile's GDS. KLayout
+# finds the LEF files of a technology relative to the DEF, so the run-time
+# copy of the platform's technology names them by their full paths.
+$(TOP_DIR)/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_KIT_LEFS) $(abspath $(TOP_TILE_LEF)),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(TOP_DIR)/6_final.gds: $(TOP_STAMPS)/gds.stamp $(TOP_DIR)/klayout.lyt
+	$(TOP_MERGE) -rd design_name=blackthorn -rd in_def=$(TOP_DIR)/6_final.def \
+	  -rd cell_files="$(TOP_CELL_GDS)" -rd block_files="$(TOP_TILE_GDS)" -rd tech_file=$(TOP_DIR)/klayout.lyt \
+	  -rd out_file=$@ > $(TOP_LOGS)/6_gds.log 2>&1 || { tail -20 $(TOP_LOGS)/6_gds.log; rm -f $@; false; }
+	@grep -E "ERROR|INFO" $(TOP_LOGS)/6_gds.log
 
 # checks: a pass file is written only when the check exits 0
 $(TOP_STAMPS)/check_floorplan.pass: $(TOP_STAMPS)/check_floorplan.stamp
@@ -129,10 +214,23 @@ $(TOP_STAMPS)/check_func.pass $(TOP_STAMPS)/check_shift.pass: $(TOP_STAMPS)/chec
 	  > $(TOP_LOGS)/check_$*.log 2>&1 || { grep "^check" $(TOP_LOGS)/check_$*.log; tail -5 $(TOP_LOGS)/check_$*.log; false; }
 	@grep "^check:" $(TOP_LOGS)/check_$*.log | tee $@
 
-# pictures of the floorplan and the placement
+$(TOP_STAMPS)/check_replication_final.pass: $(TOP_STAMPS)/check_replication_final.stamp
+	@rm -f $@
+	$(TOP_ENV) TOP_STAGE=6_final $(LAYOUT) scripts/check_replication.tcl \
+	  > $(TOP_LOGS)/check_replication_final.log 2>&1 || { grep "^check" $(TOP_LOGS)/check_replication_final.log; tail -5 $(TOP_LOGS)/check_replication_final.log; false; }
+	@grep "^check:" $(TOP_LOGS)/check_replication_final.log | tee $@
+
+$(TOP_STAMPS)/check_final.pass: $(TOP_STAMPS)/check_final.stamp
+	@rm -f $@
+	$(TOP_ENV) TOP_STAGE=6_final $(LAYOUT) scripts/check_top_final.tcl \
+	  > $(TOP_LOGS)/check_final.log 2>&1 || { grep "^check" $(TOP_LOGS)/check_final.log; tail -5 $(TOP_LOGS)/check_final.log; false; }
+	@grep "^check:" $(TOP_LOGS)/check_final.log | tee $@
+
+# pictures of the floorplan, the placement and the routed top
+TOP_PICTURES := 2_4_pins 3_2_replicate 4_2_repair 6_final
 $(TOP_STAMPS)/pictures.done: $(TOP_STAMPS)/pictures.stamp
 	@rm -f $@
-	for stage in 2_4_pins 3_2_replicate; do \
+	for stage in $(TOP_PICTURES); do \
 	  TILE_LEF=$(TOP_TILE_LEF) PICTURE_DEF=$(TOP_DIR)/$$stage.def PICTURE_PNG=$(TOP_DIR)/reports/$$stage.png \
 	    $(TOP_PICTURE) scripts/top_picture.tcl > $(TOP_LOGS)/picture_$$stage.log 2>&1 \
 	    || { tail -5 $(TOP_LOGS)/picture_$$stage.log; exit 1; }; \
@@ -143,6 +241,13 @@ $(TOP_STAMPS)/pictures.done: $(TOP_STAMPS)/pictures.stamp
 # constraints and taps of the placed top, by the sign-off tool
 top-early: top-replicate
 	signoff run signoff/blackthorn.toml --early $(TOP_DIR)/3_2_replicate.def --out $(TOP_DIR)/signoff_early
+
+# the sign-off of the routed top: timing, layout, decks and logic alone, or whole
+top-signoff-layout: top-gds
+	signoff run signoff/blackthorn.toml --out build/signoff/blackthorn.layout --only timing,layout,decks,logic
+
+top-signoff: top-gds
+	signoff run signoff/blackthorn.toml --out build/signoff/blackthorn
 
 top-clean:
 	rm -rf $(TOP_DIR)

@@ -40,6 +40,25 @@ judge keepout_cells [expr {![llength $cells_in]}] \
 # supply straps reaching M9
 set signal_top [lindex [split $signal_layers -] end]
 set top_number [string range $signal_top 1 end]
+# The highest metal layer that a routed shape touches, and its box in um;
+# a via counts by its top layer.
+proc routed_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set layer [expr {$via ne "NULL" ? [[$via getTopLayer] getName] : [[[$shape getVia] getTopLayer] getName]}]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    lappend shapes [list $layer [to_um [$shape xMin]] [to_um [$shape yMin]] [to_um [$shape xMax]] [to_um [$shape yMax]]]
+  }
+  return $shapes
+}
+
 set wires_in {}
 set high_signals {}
 set supply_layers {}
@@ -49,26 +68,30 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     incr wire_count
-    foreach shape [$wire getShapes] {
-      set layer [[$shape getTechLayer] getName]
-      set box [list [to_um [$shape xMin]] [to_um [$shape yMin]] [to_um [$shape xMax]] [to_um [$shape yMax]]]
-      if {[overlaps $box $keepout]} {
+    foreach shape [routed_shapes $wire] {
+      set layer [lindex $shape 0]
+      if {[overlaps [lrange $shape 1 4] $keepout]} {
         lappend wires_in "$name/$layer"
       }
-      if {[regexp {^[MV](\d+)$} $layer -> number] && $number > ($layer eq "V$number" ? $top_number - 1 : $top_number)} {
+      if {![regexp {^M(\d+)$} $layer -> number] || $number > $top_number} {
         lappend high_signals "$name/$layer"
       }
     }
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      set layer [[$box getTechLayer] getName]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        set layer [expr {$via ne "NULL" ? [[$via getTopLayer] getName] : [[[$box getBlockVia] getTopLayer] getName]}]
+      } else {
+        set layer [[$box getTechLayer] getName]
+      }
       if {[overlaps [box_um $box] $keepout]} {
         lappend wires_in "$name/$layer"
       }
       if {[$net getSigType] in {POWER GROUND}} {
         dict set supply_layers $layer 1
-      } elseif {![regexp {^[MV](\d+)$} $layer -> number] || $number > $top_number} {
+      } elseif {![regexp {^M(\d+)$} $layer -> number] || $number > $top_number} {
         lappend high_signals "$name/$layer"
       }
     }
@@ -97,9 +120,9 @@ if {[file exists $markers]} {
 judge router_markers [expr {$count == 0}] \
   [expr {$count < 0 ? "no report $markers" : "$count markers in [file tail $markers]"}]
 
-# the threshold mix and the utilization of the rows
-set failed [catch {report_cells ${stage}_check} message]
-judge slvt_share [expr {!$failed}] [expr {$failed ? $message : "at most 35% SLVT, see ${stage}_check.cells.txt"}]
+# the threshold mix, taps and fill aside
+set slvt [report_cells ${stage}_check]
+judge slvt_share [expr {$slvt <= 35.0}] [format "SLVT %.1f%% of the cells, at most 35%%" $slvt]
 
 if {[llength $failures]} {
   error "check: failed [join $failures {, }]"

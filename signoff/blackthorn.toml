@@ -109,3 +109,50 @@ sources.VSS = [
   ["M9", 315.040, 138.475], ["M9", 315.040, 142.475], ["M9", 315.040, 146.475], ["M9", 315.040, 150.475], ["M9", 315.040, 154.475],
   ["M9", 366.880, 138.475], ["M9", 366.880, 142.475], ["M9", 366.880, 146.475], ["M9", 366.880, 150.475], ["M9", 366.880, 154.475],
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is taken on HTRANS[1] alone, since NONSEQ and SEQ are handled alike and IDLE and BUSY alike"
+
+# Crossings between core_clk and hclk: four-phase handshakes whose flags pass
+# sync_cell pairs, and the words that the flags qualify, held stable by the
+# handshake while they are sampled.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_ctrl.commit_ack", "u_core_ctrl.snap_ack", "u_regfile.commit_req", "u_regfile.snap_req"]
+reason = "request and acknowledge flags of the commit and snapshot handshakes, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.stage_1", "u_reset_sync.stage_2"]
+reason = "the core reset is asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_regfile.u_core_rst_sync.stage_1"]
+reason = "the fabric sees the core reset through a sync_cell of its own"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage_2"]
+reason = "the synchronized core reset, a synchronous clear of the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.stage_thr", "u_regfile.stage_tap", "u_regfile.stage_inv", "u_regfile.cfg_target",
+        "u_regfile.cfg_period", "u_regfile.cfg_init", "u_regfile.cfg_floor", "u_regfile.cfg_engine_en",
+        "u_regfile.commit_sel"]
+reason = "staging set, frozen configuration and commit select, held while the commit request is high and copied on the edge the synchronized request is first seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.snap_addr"]
+reason = "snapshot address, held while the snapshot request is high and read on the edge the synchronized request is first seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_ctrl.snap_word"]
+reason = "snapshot word, held while the snapshot acknowledge is high and copied on the edge the synchronized acknowledge is first seen"

@@ -9,16 +9,33 @@ set tile_lib $::env(TILE_LIB)
 set func_sdc constraints/blackthorn_func.sdc
 set_thread_count $::env(TOP_THREADS)
 
-proc read_kit {} {
+# The tile's timing views lie side by side, one file a corner.
+proc tile_lib_of {corner} {
+  regsub {_SS\.lib$} $::tile_lib _$corner.lib
+}
+
+# the kit and the tile at one corner, or at several as scenes
+proc read_kit {{corners SS}} {
+  set ::view_corner [lindex $corners 0]
   read_lef $::tech_lef
   foreach lef $::cell_lefs {
     read_lef $lef
   }
   read_lef $::tile_lef
-  foreach lib [asap7_libs SS] {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [asap7_libs $corners] {
+      read_liberty $lib
+    }
+    read_liberty [tile_lib_of $corners]
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [asap7_libs $corner] {
+        read_liberty -corner $corner $lib
+      }
+      read_liberty -corner $corner [tile_lib_of $corner]
+    }
   }
-  read_liberty $::tile_lib
   source $::platform_dir/liberty_suppressions.tcl
 }
 
@@ -30,17 +47,51 @@ proc set_layer_values {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
 }
 
+# Behind the tree the port budgets count from the built tree's mean
+# arrival, which the constraints take when clock_tree_built is set before
+# they are read.
+set clock_tree_built 0
+
 proc read_constraints {} {
   read_sdc_strict $::func_sdc
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_layer_values
+  set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::top_dont_use
+  hook estimates
 }
 
-proc load_stage {name} {
-  read_kit
+# Behind the tree the constraints pick the register nearest the mean
+# arrival as they are read, so they follow the parasitics of the kind given
+# (-placement or -global_routing). Read before them, the pick moved the
+# port paths by up to 17 ps against sign-off's.
+proc load_stage {name {corners SS} {parasitics ""}} {
+  read_kit $corners
   read_db $::build_dir/$name.odb
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  if {$parasitics ne ""} {
+    set_layer_values
+    set_wire_rc -clock -layer $::clock_wire_layer
+    hook estimates
+    estimate_parasitics $parasitics
+  }
   read_constraints
-  set_routing_layers -signal $::signal_layers
+}
+
+# Steps that differ between layout tools come from the folder in TOP_HOOKS;
+# a step without a file there keeps the calling script's plain commands.
+proc hook {step} {
+  if {![info exists ::env(TOP_HOOKS)] || $::env(TOP_HOOKS) eq ""} {
+    return 0
+  }
+  set file $::env(TOP_HOOKS)/$step.tcl
+  if {![file exists $file]} {
+    return 0
+  }
+  uplevel #0 [list source $file]
+  return 1
 }
 
 proc save_stage {name} {

@@ -23,12 +23,19 @@ proc floor_to {value step} {
   expr {floor($value / $step + 1e-9) * $step}
 }
 
-# Columns repeat at the tile width plus the widest channel on the site grid.
-# The die holds one more channel on the east, and an even number of rows so
-# that half its width is a whole number of rows.
-set column_pitch [floor_to [expr {$tile_width + $channel_max}] $site_width]
+# The tiles' pins sit on the tracks of their own M5 (north and south edges)
+# and M4 (west and east edges). The router reaches a pin only on a track of
+# the top, so tiles stand on these layers' pitches.
+set tech [[ord::get_db] getTech]
+set grid_x [to_um [[$tech findLayer $tile_pin_layer_x] getPitch]]
+set grid_y [to_um [[$tech findLayer $tile_pin_layer_y] getPitch]]
+
+# Columns repeat at the tile width plus the widest channel on the track
+# grid. The die holds one more channel on the east, and an even number of
+# rows so that half its width is a whole number of rows.
+set column_pitch [floor_to [expr {$tile_width + $channel_max}] $grid_x]
 set channel_x [expr {$column_pitch - $tile_width}]
-set west_margin [floor_to $channel_x $site_width]
+set west_margin [floor_to $channel_x $grid_x]
 set die_width [floor_to [expr {$grid_columns * $column_pitch + $channel_x}] [expr {$aspect_ratio * $row_height}]]
 set die_height [expr {$die_width / $aspect_ratio}]
 set channel_y [expr {($die_height - $grid_rows * $tile_height) / ($grid_rows + 1)}]
@@ -41,23 +48,58 @@ if {$channel_y > $channel_max} {
   set die_height [floor_to $die_height $row_height]
   set die_width [expr {$die_height * $aspect_ratio}]
   set channel_x [expr {($die_width - $grid_columns * $tile_width) / ($grid_columns + 1)}]
-  set column_pitch [floor_to [expr {$tile_width + $channel_x}] $site_width]
+  set column_pitch [floor_to [expr {$tile_width + $channel_x}] $grid_x]
   set channel_x [expr {$column_pitch - $tile_width}]
-  set west_margin [floor_to $channel_x $site_width]
+  set west_margin [floor_to $channel_x $grid_x]
 }
 lassign [row_halo] halo_x halo_y
 set channel_least [expr {min($channel_x, $channel_y)}]
 if {$channel_least < 2 * max($halo_x, $halo_y) + 4 * $row_height} {
   error "floorplan: a tile of $tile_width x $tile_height um leaves channels of [format %.2f $channel_least] um"
 }
-set row_pitch [floor_to [expr {$tile_height + $channel_y}] $row_height]
-set south_margin [floor_to $channel_y $row_height]
+set row_pitch [floor_to [expr {$tile_height + $channel_y}] $grid_y]
+set south_margin [floor_to $channel_y $grid_y]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
 source $tracks_script
 set_routing_layers -signal $signal_layers
+
+# The offset of a tile's origin from the top's tracks that puts its pins of
+# one layer on them, in database units
+proc track_phase {master layer_name axis} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+  set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set phases {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} continue
+        set center [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        dict set phases [expr {([lindex $tracks 0] - $center) % $pitch}] 1
+      }
+    }
+  }
+  if {[dict size $phases] != 1} {
+    error "floorplan: the $layer_name pins of [$master getName] lie on [dict size $phases] track phases"
+  }
+  list [dict keys $phases] $pitch
+}
+lassign [track_phase $master $tile_pin_layer_x x] phase_x pitch_x
+lassign [track_phase $master $tile_pin_layer_y y] phase_y pitch_y
+if {$pitch_x != [to_dbu $grid_x] || $pitch_y != [to_dbu $grid_y]} {
+  error "floorplan: the tracks' pitches differ from the layers' own"
+}
+proc on_track {value phase pitch} {
+  set value [to_dbu $value]
+  to_um [expr {$value - (($value - $phase) % $pitch)}]
+}
+set west_margin [on_track $west_margin $phase_x $pitch_x]
+set south_margin [on_track $south_margin $phase_y $pitch_y]
 
 # tiles, R0, by the site plan
 set row_index 0
@@ -137,7 +179,10 @@ proc cut_rows_around {boxes} {
   }
 }
 
-set blocked [list $keepout]
+# Rows and their rails keep the halo from the keep-out too: a rail that ends
+# at its edge breaks the line-end rule against the blockage.
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set blocked [list [list $keepout_x0 [expr {$keepout_y0 - $halo_y}] [expr {$keepout_x1 + $halo_x}] $keepout_y1]]
 foreach inst $placed {
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   lappend blocked [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]]

@@ -7,7 +7,7 @@ load_stage 2_4_pins
 set block [ord::get_db_block]
 
 # Every port keeps a buffer of its own through the repairs.
-set_opt_config -keep_port_buffers 1
+hook place_settings
 
 # Shadow copies by instance name: each register, its output inverter and
 # its clock gate go to the strip of the tile edge that the register drives.

@@ -196,7 +196,7 @@ for {set tile 0} {$tile < $tile_count} {incr tile} {
     }
   }
 }
-set_net_routing -layers $long_net_layers $long_nets
+hook long_nets
 puts "replicate: [llength [lsort -unique $stale_buffers]] buffers ahead of copied registers removed, [llength $long_nets] long nets on $long_net_layers"
 
 # strips again, with the copies

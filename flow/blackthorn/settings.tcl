@@ -47,6 +47,11 @@ set port_buffer BUFx2_ASAP7_75t_R
 set signal_layers M2-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+
+# the tiles' own pin layers: M5 on the north and south edges, M4 on the
+# west and east
+set tile_pin_layer_x M5
+set tile_pin_layer_y M4
 set long_net_layers M6-M7
 
 # ASAP7 wells reach 30 um from a tap. The channels keep room for the clock
@@ -68,3 +73,32 @@ set region_utilization 0.70
 # Setup repair on the placement keeps about 1% of the core period in hand
 # for the clock tree and the routes (ps).
 set repair_setup_margin 10
+
+# Clock tree. The registers wait for the tiles' flops, about 150 ps behind
+# the tiles' clock pins at SS, so the tree is as deep as the way to the far
+# tiles plus that; strong buffers and trunks on M4 to M7 keep both short.
+# The platform prices clock wires at 51 ohm/um, M5 has 19.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_layers M4-M7
+set clock_wire_layer M5
+
+# Repair behind the tree, setup at the slow corner and hold at both. The
+# long nets over the tiles go round on M6 and M7 in detailed routing: a
+# global route repaired to 5 ps of slack came out at -37 ps, one repaired
+# to 30 ps at +38 ps. Sign-off times each corner alone, and its pick of the
+# mean register moves the port paths by a few ps against the repairs' two
+# corners, so hold is repaired to 10 ps.
+set repair_corners {SS FF}
+set setup_margin 10
+set route_setup_margin 30
+set hold_margin 10
+set hold_dont_use {*_ASAP7_75t_SL}
+
+# routing
+set route_layers M2-M7
+set route_layer_adjustment 0.10
+set route_threads 8
+
+# sign-off corners, each timed in a session of its own
+set final_corners {SS TT FF}
