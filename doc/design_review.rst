@@ -88,7 +88,8 @@ First review
      - high
      - Stages ``adc``, ``ffe_a``, ``ffe_b``, ``mix``, ``slice``; the FFE tree
        cut for similar depth; no wire-only stages.
-     - stage-balance report from flat post-route timing (``make balance``)
+     - stage-balance report from flat post-route timing (``make
+       balance``): 17.1 ps, pass (run p02)
    * - R9
      - Shadow, swap, valid and reset copies reach tile flops through a port
        buffer only; a tree that balances tile pins instead of tile flops
@@ -96,21 +97,24 @@ First review
      - medium
      - The top's tree is built against each tile's insertion delay; the
        tile's input budgets keep a hold margin.
-     - flat timing across the hierarchy at SS and FF (``make flat``)
+     - flat timing across the hierarchy at SS and FF (``make flat``):
+       pass (run p02); tile input hold at FF 49.6 ps or more
    * - R10
      - Rows in the channels are shorter than the stock tap rule handles, so
        cells there would have no well tap.
      - medium
      - The floorplan script places a tap at both ends of every row segment.
-     - ``signoff run --early`` on the top's placed DEF; floorplan check
+     - ``signoff run --early``; placement check of the routed top (taps):
+       pass; floorplan check: pass
    * - R11
      - ASAP7's scan flops have no reset pin, so asynchronously reset flops
        would leave full scan.
      - medium
      - Asynchronous assertion only inside ``reset_sync``; synchronous clears
        elsewhere.
-     - scan shift simulation through every chain (``make scancheck``);
-       non-scan list in the scan report
+     - scan shift simulation through every chain (``make scancheck-tile``,
+       ``make scancheck-top``): pass; non-scan list in the top's scan
+       report
    * - R12
      - One micro-rotation per cycle with one column per cell takes up to 84
        cycles, over the 64-cycle update.
@@ -176,5 +180,6 @@ Second review
      - None needed: port budgets count from the mean clock arrival at the
        port registers, so the insertion delay is not spent from the
        budget; no east-edge register is added.
-     - ``fec_`` port paths beside the stage-balance report; port skew in
-       sign-off's clock check
+     - ``fec_`` port paths beside the stage-balance report: +50.3 ps at SS
+       post-route, stages within 17.1 ps (run p02); port skew in
+       sign-off's clock check: pass
