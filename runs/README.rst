@@ -121,3 +121,14 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`ci01_clean_clone`
+   * - p03
+     - f5bf28f
+     - blackthorn
+     - GDS; sign-off of timing, layout, decks, logic passes
+     - +23.8
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 8,237; SLVT 30.5%
+     - :doc:`p03_top_layout_pass`
