@@ -132,3 +132,14 @@ run that decided something has a record beside this table.
      - 0
      - 8,237; SLVT 30.5%
      - :doc:`p03_top_layout_pass`
+   * - p04
+     - f5bf28f
+     - blackthorn
+     - whole sign-off, SIGNOFF PASS
+     - +23.8
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 7,984
+     - :doc:`p04_top_signoff`

@@ -1,4 +1,20 @@
 name,figure,value
+blackthorn,bench_cycles,11849
+blackthorn,bench_latency_cycles,5
+blackthorn,bench_throughput_gbps,108.108
+blackthorn,cell_area_um2,7983.89
+blackthorn,core_area_um2,71646.3
+blackthorn,die_area_um2,71646.3
+blackthorn,excepted_endpoints,30778
+blackthorn,exceptions,15
+blackthorn,hold_slack_ns,0.009372
+blackthorn,max_delays_ns,12.888
+blackthorn,period_ns,0.888
+blackthorn,power_mw,96.3058
+blackthorn,setup_slack_ns,0.023843
+blackthorn,synth_cells,23476
+blackthorn,timed_endpoints,74038
+blackthorn,wire_length_um,1.01155e+06
 eq_tile,bench_cycles,11849
 eq_tile,bench_latency_cycles,5
 eq_tile,bench_throughput_gbps,108.108
