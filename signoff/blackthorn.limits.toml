@@ -65,3 +65,10 @@ min = 108.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# Outline at RTL freeze: six by three tile sites with channels of at most
+# 12 um, 2:1, gives 378.54 x 189.27 um.
+[[goal]]
+figure = "die_area_um2"
+min = 70930
+max = 71650
