@@ -29,7 +29,7 @@ TILE_MERGE = klayout -zz -r $(FLOW_HOME)/util/def2stream.py
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-reports tile-gds \
         tile-equiv tile-equiv-synth tile-equiv-place tile-equiv-final tile-check tile-views \
-        tile-early tile-signoff tile-all tile-clean tile-stamps
+        tile-early tile-signoff tile-all tile-clean tile-stamps tile-ci-views
 
 tile-all: tile-gds tile-reports tile-views tile-equiv tile-check
 tile-synth: $(TILE_DIR)/synth.v
@@ -191,6 +191,21 @@ $(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.stamp
 	    > $(TILE_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(TILE_LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	@ls $(TILE_DIR)/views | tee $@
+
+# CI: abstract and slow timing model of the placed tile for the top's
+# floorplan. They stay in a folder of their own, so that a full build never
+# takes them for the routed tile's views.
+TILE_CI_VIEWS ?= build/ci/eq_tile
+tile-ci-views: $(TILE_CI_VIEWS)/views.done
+
+$(TILE_CI_VIEWS)/views.stamp: tile-stamps $(TILE_DIR)/3_place.odb
+	@scripts/stamp.sh $@ $(TILE_DIR)/3_place.odb flow/eq_tile/placed_views.tcl $(TILE_COMMON) $(TILE_SDC) -- $(LAYOUT)
+
+$(TILE_CI_VIEWS)/views.done: $(TILE_CI_VIEWS)/views.stamp
+	@rm -f $@
+	$(TILE_ENV) TILE_VIEWS=$(TILE_CI_VIEWS) $(LAYOUT) flow/eq_tile/placed_views.tcl \
+	  > $(TILE_LOGS)/ci_views.log 2>&1 || { tail -20 $(TILE_LOGS)/ci_views.log; false; }
+	@ls $(TILE_CI_VIEWS) | tee $@
 
 # constraints and taps of the placed tile, by the sign-off tool
 tile-early: tile-place
