@@ -46,7 +46,7 @@ TOP_MERGE = klayout -zz -r flow/blackthorn/gds_merge.py
 
 .PHONY: top-all top-synth top-floorplan top-place top-replicate top-cts top-route top-final top-reports \
         top-gds top-check top-check-floorplan top-check-replication top-check-constraints top-check-final \
-        top-pictures top-early top-signoff-layout top-signoff top-clean top-stamps
+        top-pictures top-early top-signoff-layout top-signoff top-clean top-stamps top-ci-check-floorplan
 
 top-all: top-gds top-reports top-check top-pictures
 top-synth: $(TOP_DIR)/1_synth.v
@@ -237,6 +237,14 @@ $(TOP_STAMPS)/pictures.done: $(TOP_STAMPS)/pictures.stamp
 	  test -s $(TOP_DIR)/reports/$$stage.png || exit 1; \
 	done
 	@ls $(TOP_DIR)/reports/*.png | tee $@
+
+# CI: the floorplan check on the pins stage, in a build of the top against
+# the placed tile's abstract
+top-ci-check-floorplan: $(TOP_DIR)/2_4_pins.odb
+	$(TOP_ENV) TOP_STAGE=2_4_pins $(LAYOUT) scripts/check_top_floorplan_ci.tcl \
+	  > $(TOP_LOGS)/ci_check_floorplan.log 2>&1 \
+	  || { grep "^check" $(TOP_LOGS)/ci_check_floorplan.log; tail -5 $(TOP_LOGS)/ci_check_floorplan.log; false; }
+	@grep "^check" $(TOP_LOGS)/ci_check_floorplan.log
 
 # constraints and taps of the placed top, by the sign-off tool
 top-early: top-replicate
