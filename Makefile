@@ -20,7 +20,7 @@ include scripts/checks.mk
 PYTHON ?= python3
 HANDOFF := build/handoff
 
-.PHONY: all model cases ci ci-function-top ci-function-tile ci-layout ci-layout-early ci-early signoff signoff-tile signoff-top handoff
+.PHONY: all model cases ci ci-function-top ci-function-tile ci-layout ci-layout-early ci-early ci-floorplan signoff signoff-tile signoff-top handoff
 
 all: tile-all top-all handoff
 
@@ -44,11 +44,20 @@ ci-function-tile:
 
 ci-layout-early: ci-layout
 	$(MAKE) ci-early
+	$(MAKE) ci-floorplan
 
 ci-layout: tile-place tile-check tile-equiv-synth tile-equiv-place
 
 ci-early: tile-early top-synth
 	signoff run signoff/blackthorn.toml --early build/blackthorn/1_synth.v --out build/signoff/ci_blackthorn_early
+
+# The top from synthesis to its pins against the placed tile's abstract, in
+# a folder of its own, and its floorplan check.
+CI_TOP_DIR := build/ci/blackthorn
+
+ci-floorplan: ci-layout
+	$(MAKE) top-ci-check-floorplan TOP_DIR=$(CI_TOP_DIR) TOP_TILE_VIEWS=$(TILE_CI_VIEWS) \
+	  TOP_TILE_READY=$(TILE_CI_VIEWS)/views.done
 
 # full sign-off, tile first: the top's levels check reads the tile's run,
 # and the own checks read both runs' netlists and parasitics
