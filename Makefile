@@ -40,7 +40,7 @@ ci-function-top:
 	signoff run signoff/blackthorn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_blackthorn
 
 ci-function-tile:
-	signoff run signoff/eq_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_eq_tile
+	signoff run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eq_tile
 
 ci-layout-early: ci-layout
 	$(MAKE) ci-early
