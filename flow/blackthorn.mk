@@ -36,6 +36,7 @@ TOP_PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # the tile's views come from its own flow when that is included too
 TOP_TILE_READY := $(if $(TILE_STAMPS),$(TILE_STAMPS)/views.done)
+TOP_TILE_GDS_READY := $(if $(TILE_STAMPS),$(TOP_TILE_GDS))
 
 # kit files of the GDS merge
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -121,7 +122,7 @@ $(TOP_STAMPS)/report.stamp: top-stamps $(TOP_DIR)/6_final.odb
 	@scripts/stamp.sh $@ $(TOP_DIR)/6_final.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS) flow/blackthorn/final_report.tcl \
 	  flow/blackthorn/regions.tcl flow/blackthorn/reports.tcl -- $(LAYOUT)
 
-$(TOP_STAMPS)/gds.stamp: top-stamps $(TOP_DIR)/6_final.odb
+$(TOP_STAMPS)/gds.stamp: top-stamps $(TOP_DIR)/6_final.odb $(TOP_TILE_GDS_READY)
 	@scripts/stamp.sh $@ $(TOP_DIR)/6_final.def $(TOP_PLATFORM)/KLayout/asap7.lyt $(TOP_CELL_GDS) $(TOP_TILE_LEF) \
 	  $(TOP_TILE_GDS) flow/blackthorn/gds_merge.py -- $(TOP_MERGE)
 
