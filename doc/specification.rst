@@ -477,6 +477,26 @@ In shift mode both clocks run at 100 MHz and ``scan_en`` and
 their test pin. ``test_mode`` bypasses the reset synchronizer so that the
 reset is controllable from its pin.
 
+Size
+----
+
+The planned sizes were corrected after the first synthesis, which gave
+7,892 tile cells at ``FFE_TAPS`` = 11, the largest accepted setting:
+
+================================= ============== ============================
+item                              planned        basis
+================================= ============== ============================
+``eq_tile``                       about 8,000    first synthesis at 11 taps
+``blackthorn``, its own logic     about 24,000   first synthesis of the top,
+                                                 mostly the RLS engine
+whole block                       about 150,000  16 tiles and the top
+================================= ============== ============================
+
+The figures count synthesized cells, measured by level. Placement adds well
+taps, clock buffers and repair buffers on top of them. The design is not
+padded or cut to meet a size, and :doc:`implementation` gives the measured
+counts.
+
 Floorplan
 ---------
 
