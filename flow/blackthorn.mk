@@ -247,6 +247,30 @@ top-ci-check-floorplan: $(TOP_DIR)/2_4_pins.odb
 	  || { grep "^check" $(TOP_LOGS)/ci_check_floorplan.log; tail -5 $(TOP_LOGS)/ci_check_floorplan.log; false; }
 	@grep "^check" $(TOP_LOGS)/ci_check_floorplan.log
 
+# Views for the chip: the abstract and a timing model for each corner, each
+# corner in a session of its own
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/blackthorn_$(corner).lib)
+
+.PHONY: top-views
+
+top-views: $(TOP_STAMPS)/views.done
+
+$(TOP_STAMPS)/views.stamp: top-stamps $(TOP_DIR)/6_final.odb top-reports
+	@scripts/stamp.sh $@ $(TOP_DIR)/6_final.odb $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/6_final_$(corner).spef) \
+	  flow/blackthorn/views.tcl flow/blackthorn/views_abstract.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LEF) \
+	  $(TOP_TILE_LIBS) -- $(LAYOUT)
+
+$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.stamp
+	@rm -f $@
+	$(TOP_ENV) $(LAYOUT) flow/blackthorn/views_abstract.tcl \
+	  > $(TOP_LOGS)/views_abstract.log 2>&1 || { tail -20 $(TOP_LOGS)/views_abstract.log; exit 1; }
+	for corner in $(TOP_CORNERS); do \
+	  $(TOP_ENV) TOP_CORNER=$$corner $(LAYOUT) flow/blackthorn/views.tcl \
+	    > $(TOP_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(TOP_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(TOP_VIEWS) | tee $@
+
 # constraints and taps of the placed top, by the sign-off tool
 top-early: top-replicate
 	signoff run signoff/blackthorn.toml --early $(TOP_DIR)/3_2_replicate.def --out $(TOP_DIR)/signoff_early
