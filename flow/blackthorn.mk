@@ -248,13 +248,15 @@ top-ci-check-floorplan: $(TOP_DIR)/2_4_pins.odb
 	@grep "^check" $(TOP_LOGS)/ci_check_floorplan.log
 
 # Views for the chip: the abstract and a timing model for each corner, each
-# corner in a session of its own
+# corner in a session of its own, and the check of both against the
+# floorplan and netlist
 TOP_VIEWS := $(TOP_DIR)/views
 TOP_VIEW_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/blackthorn_$(corner).lib)
 
-.PHONY: top-views
+.PHONY: top-views top-check-views
 
 top-views: $(TOP_STAMPS)/views.done
+top-check-views: $(TOP_STAMPS)/check_views.pass
 
 $(TOP_STAMPS)/views.stamp: top-stamps $(TOP_DIR)/6_final.odb top-reports
 	@scripts/stamp.sh $@ $(TOP_DIR)/6_final.odb $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/6_final_$(corner).spef) \
@@ -270,6 +272,17 @@ $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.stamp
 	    > $(TOP_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(TOP_LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	@ls $(TOP_VIEWS) | tee $@
+
+$(TOP_STAMPS)/check_views.stamp: top-stamps $(TOP_STAMPS)/views.done
+	@scripts/stamp.sh $@ $(TOP_VIEWS)/blackthorn.lef $(TOP_VIEW_LIBS) $(TOP_DIR)/6_final.v \
+	  $(TOP_DIR)/reports/floorplan.txt $(TOP_DIR)/reports/pins.txt scripts/check_views.py
+
+$(TOP_STAMPS)/check_views.pass: $(TOP_STAMPS)/check_views.stamp
+	@rm -f $@
+	python3 scripts/check_views.py --lef $(TOP_VIEWS)/blackthorn.lef --floorplan $(TOP_DIR)/reports/floorplan.txt \
+	  --pins $(TOP_DIR)/reports/pins.txt --netlist $(TOP_DIR)/6_final.v $(addprefix --lib ,$(TOP_VIEW_LIBS)) \
+	  > $(TOP_LOGS)/check_views.log 2>&1 || { cat $(TOP_LOGS)/check_views.log; false; }
+	@grep "^check:" $(TOP_LOGS)/check_views.log | tee $@
 
 # constraints and taps of the placed top, by the sign-off tool
 top-early: top-replicate
