@@ -247,16 +247,18 @@ top-ci-check-floorplan: $(TOP_DIR)/2_4_pins.odb
 	  || { grep "^check" $(TOP_LOGS)/ci_check_floorplan.log; tail -5 $(TOP_LOGS)/ci_check_floorplan.log; false; }
 	@grep "^check" $(TOP_LOGS)/ci_check_floorplan.log
 
-# Views for the chip: the abstract and a timing model for each corner, each
-# corner in a session of its own, and the check of both against the
-# floorplan and netlist
+# Views for the chip: the abstract, a timing model for each corner in a
+# session of its own, the check of both against the floorplan and netlist,
+# and the models timed against the port budgets
 TOP_VIEWS := $(TOP_DIR)/views
 TOP_VIEW_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/blackthorn_$(corner).lib)
+TOP_VIEW_TIMING_CORNERS := SS FF
 
-.PHONY: top-views top-check-views
+.PHONY: top-views top-check-views top-views-timing
 
 top-views: $(TOP_STAMPS)/views.done
 top-check-views: $(TOP_STAMPS)/check_views.pass
+top-views-timing: $(TOP_STAMPS)/views_timing.done
 
 $(TOP_STAMPS)/views.stamp: top-stamps $(TOP_DIR)/6_final.odb top-reports
 	@scripts/stamp.sh $@ $(TOP_DIR)/6_final.odb $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/6_final_$(corner).spef) \
@@ -283,6 +285,18 @@ $(TOP_STAMPS)/check_views.pass: $(TOP_STAMPS)/check_views.stamp
 	  --pins $(TOP_DIR)/reports/pins.txt --netlist $(TOP_DIR)/6_final.v $(addprefix --lib ,$(TOP_VIEW_LIBS)) \
 	  > $(TOP_LOGS)/check_views.log 2>&1 || { cat $(TOP_LOGS)/check_views.log; false; }
 	@grep "^check:" $(TOP_LOGS)/check_views.log | tee $@
+
+$(TOP_STAMPS)/views_timing.stamp: top-stamps $(TOP_STAMPS)/views.done
+	@scripts/stamp.sh $@ $(TOP_VIEW_LIBS) $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/blackthorn_$(corner)_arrival.txt) \
+	  flow/blackthorn/views_timing.tcl $(TOP_COMMON) $(TOP_SDC) -- $(LAYOUT)
+
+$(TOP_STAMPS)/views_timing.done: $(TOP_STAMPS)/views_timing.stamp
+	@rm -f $@
+	for corner in $(TOP_VIEW_TIMING_CORNERS); do \
+	  $(TOP_ENV) TOP_CORNER=$$corner $(LAYOUT) flow/blackthorn/views_timing.tcl \
+	    > $(TOP_LOGS)/views_timing_$$corner.log 2>&1 || { tail -20 $(TOP_LOGS)/views_timing_$$corner.log; exit 1; }; \
+	done
+	@for corner in $(TOP_VIEW_TIMING_CORNERS); do sed "s/^/$$corner /" $(TOP_DIR)/reports/views_timing_$$corner.txt; done | tee $@
 
 # constraints and taps of the placed top, by the sign-off tool
 top-early: top-replicate
