@@ -70,15 +70,18 @@ signoff-tile: tile-all
 signoff-top: top-all signoff-tile
 	signoff run signoff/blackthorn.toml --out build/signoff/blackthorn
 
-# views for chip integration
-handoff: tile-all top-all
+# views for chip integration: the merged GDS, the abstract, a timing model
+# for each corner, the netlist with the tile's, both levels' parasitics at
+# each corner and the constraints of each mode
+handoff: tile-all top-all top-check-views top-views-timing
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/blackthorn.gds
-	cp $(TOP_DIR)/6_final.v $(HANDOFF)/blackthorn.v
-	cp $(TOP_DIR)/6_final.def $(HANDOFF)/blackthorn.def
+	cp $(TOP_VIEWS)/blackthorn.lef $(TOP_VIEW_LIBS) $(TOP_VIEWS)/blackthorn_*_arrival.txt $(HANDOFF)/
+	cat $(TILE_DIR)/6_final.v $(TOP_DIR)/6_final.v > $(HANDOFF)/blackthorn.v
+	for corner in $(TOP_CORNERS); do \
+	  cp $(TOP_DIR)/6_final_$$corner.spef $(HANDOFF)/blackthorn_$$corner.spef || exit 1; \
+	  cp $(TILE_DIR)/6_final_$$corner.spef $(HANDOFF)/eq_tile_$$corner.spef || exit 1; \
+	done
 	cp constraints/blackthorn_func.sdc constraints/blackthorn_shift.sdc $(HANDOFF)/
-	cp $(TILE_DIR)/views/eq_tile.lef $(TILE_DIR)/views/eq_tile_*.lib $(HANDOFF)/
-	cp $(TILE_DIR)/6_final.gds $(HANDOFF)/eq_tile.gds
-	cp $(TILE_DIR)/6_final.v $(HANDOFF)/eq_tile.v
-	cp $(TILE_DIR)/6_final_SS.spef $(HANDOFF)/eq_tile.spef
-	ls $(HANDOFF)
+	ls -l $(HANDOFF)
