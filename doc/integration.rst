@@ -1,0 +1,380 @@
+Blackthorn-SVR integration
+==========================
+
+``blackthorn`` goes into the chip as a hard block of 378.54 x 189.27 um on
+ASAP7. It holds the sixteen ``eq_tile`` instances and the control logic of
+one lane's receive equalizer, takes the ADC deserializer's samples on its
+west edge and gives the decisions to the FEC decoder on its east edge. The
+register file, the resets and the scan ports are on the south edge. Its
+behaviour is in :doc:`specification` and its ports and registers in
+:doc:`interface`.
+
+``make handoff`` builds everything the chip needs in ``build/handoff``.
+Figures on this page name their source. Those marked p03 or p04 come from
+the runs of that name in ``runs/`` on the top routed at commit f5bf28f with
+the tile of run t05. Figures marked "views" come from ``make handoff`` on
+the same layouts.
+
+Outline and pins
+----------------
+
+The outline is a 2:1 rectangle with its origin at the southwest corner
+(:doc:`implementation`, Top outline). All 862 signal pins sit on the edge
+named below, 0.084 um deep and 0.024 um wide. The positions are those of
+the pins stage of p03.
+
+=========================== ===== ===== ===== ===================================
+ports                       edge  layer pins  position along the edge (um)
+=========================== ===== ===== ===== ===================================
+``adc_data``                west  M4    576   y 0.636 to 138.588, by sample from
+                                              north to south
+``adc_valid``               west  M4    1     y 69.756
+``core_clk``                west  M4    1     y 69.516
+``fec_data``                east  M4    96    y 11.052 to 178.140
+``fec_valid``               east  M4    1     y 70.572
+``scan_in``, ``scan_out``   south M5    96    x 12.156 to 366.204
+``ahb_*`` inputs            south M5    52    x 184.380 to 223.836
+``hclk``                    south M5    1     x 224.652
+``hresetn``                 south M5    1     x 225.420
+``ahb_*`` outputs           south M5    34    x 226.572 to 251.772
+``core_rst_n``              south M5    1     x 254.076
+``scan_en``                 south M5    1     x 254.844
+``test_mode``               south M5    1     x 255.612
+=========================== ===== ===== ===== ===================================
+
+The block routes its signals on M1 to M7 and carries its supply on M8 and
+M9. The abstract therefore blocks M1 to M8 over the whole outline. M9
+holds the supply pins, where the chip's bumps land.
+
+Keep-out
+--------
+
+The northwest corner, x 0 to 50 um and y 139.27 to 189.27 um, is a keep-out
+that isolates the ADC's sampling-clock PLL (:doc:`specification`,
+Floorplan). The routed block holds no cells, signal wires, vias or supply
+straps there. The M9 straps west of x = 50 um end at y = 138.27 um, the M8
+straps in those rows begin at x = 53.568 um or later, and no bump lies over
+the corner. The routed top's check (``scripts/check_top_final.tcl`` on the
+layout of p03) found no cell and no wire or via of any net or of the grid
+inside it.
+
+The abstract blocks the keep-out on M1 to M8 like the rest of the outline,
+so the chip places and routes nothing there. M9 and the pad layer over the
+keep-out are free in the abstract. A chip flow that is to put the PLL's own
+wiring over the corner needs a copy of the abstract with the keep-out cut
+out of the obstructions, and the isolation it then gives is for the PLL's
+designer to judge.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, 22 for VDD and 22 for VSS, each
+1.6 um wide. They run the full height at a pitch of 17.28 um for each net,
+VSS at x = 4.0 + 17.28 k um and VDD 8.64 um east of it. The M8 straps below them run
+east to west at the same pitch. Both come from ``flow/blackthorn/pdn.tcl``.
+The straps reach the tiles' M5 supply pins through M7 and M6.
+
+The static IR budget is 3% of the supply, shared as 2.5% in the top and
+0.5% in each tile (:doc:`specification`, Floorplan). The top's share is
+the drop in its own grid from the bumps. The measured drops assume the
+supply bumps of ``signoff/blackthorn.toml`` (``[power]``), each a 16 um pad
+that feeds its strap at five points 4 um apart:
+
+====== ================================ ============================ =====
+net    bump centres x (um)              bump centres y (um)          bumps
+====== ================================ ============================ =====
+VDD    29.92 + 51.84 i, i = 0 to 6      16.875, 68.715, 120.555      21
+VDD    81.76 + 51.84 i, i = 0 to 5      172.395                      6
+VSS    55.84 + 51.84 i, i = 0 to 6      42.795, 94.635               14
+VSS    107.68 + 51.84 i, i = 0 to 5     146.475                      6
+====== ================================ ============================ =====
+
+Each rail's bumps lie on a 51.84 um square grid, three strap pitches, with
+VSS offset by half a pitch in x and y. The bumps that would reach over the
+keep-out are left out.
+
+======================== ======= ======== ======================
+drop                     budget  measured source
+======================== ======= ======== ======================
+top's grid from bumps    2.5%    2.03%    p03 (sign-off ``ir``)
+inside a tile            0.5%    0.12%    t05 (sign-off ``ir``)
+======================== ======= ======== ======================
+
+The top's figure is at the bench's workload power of 96.3 mW (p04,
+``runs/signoff.csv``). The chip's package and its supply up to the bumps
+are outside the 3%. Bumps placed elsewhere, or fewer of them, invalidate
+the figure, and the top's drop must then be analysed again with the chip's
+bump map as the sources.
+
+Clocks
+------
+
+``core_clk`` (888 ps, 1.125 GHz) runs the data path, the shadow copies and
+the RLS engine, and ``hclk`` (2000 ps, 500 MHz) runs the AHB-Lite register
+file. The two are asynchronous. Their crossings are handshakes through
+two-flop synchronizers, and the constraints give them no fixed phase. In
+scan shift both run at 100 MHz.
+
+Each clock enters on one pin and the block carries its own tree. The
+insertion delays below are from the clock pin. In p03 the pin was driven
+through a BUFx4_ASAP7_75t_R, which the sign-off constraints place on
+every input, while the views are measured from the bare pin.
+
+=================================== ================ ================
+insertion (ps)                      SS               FF
+=================================== ================ ================
+top's registers, p03                408.4 to 438.9   267.2 to 295.9
+top's registers, mean, p03          424.4            278.8
+top's registers, mean, views        411.0            273.0
+tiles' clock pins, p03              259.0 to 278.9   171.2 to 189.6
+tiles' registers, p03               408.8 to 430.8   261.8 to 281.5
+``hclk`` registers, mean, p03       128.5            75.3
+``hclk`` registers, mean, views     99.4             64.3
+=================================== ================ ================
+
+Inside each tile the tree adds about 150 ps at SS, the difference of the
+two tile rows above. The top's tree is built so that its own registers
+meet the tiles' registers (:doc:`implementation`, Clock tree at the top). At TT the views
+give a mean of 323.2 ps for ``core_clk`` and 77.1 ps for ``hclk``. Each
+model also carries the spread of its clock tree as ``min_clock_tree_path``
+and ``max_clock_tree_path``, 383.2 to 435.0 ps for ``core_clk`` at SS and
+248.9 to 297.1 ps at FF for a sharp edge at the pin.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets of ``constraints/blackthorn_func.sdc`` count from the
+mean clock arrival at the block's registers, not from the clock pin, so
+that the block's insertion delay is not spent from them.
+
+=============================== ========= ========= ================================
+ports                           max (ps)  min (ps)  clock
+=============================== ========= ========= ================================
+``adc_data``, ``adc_valid`` in  320       0         ``core_clk``
+``fec_data``, ``fec_valid`` out 400       0         ``core_clk``
+``ahb_*`` in and out            1000      0         ``hclk``
+``hresetn`` in                  500       0         ``hclk``
+``core_rst_n`` in               88        0         ``core_clk``, see Resets
+``scan_in``, ``scan_out``       444       0         the chain's clock
+=============================== ========= ========= ================================
+
+The budgets assume a BUFx4_ASAP7_75t_R driving each input and 4 fF on each
+output (``signoff/blackthorn.toml``), and 27 ps of setup and 8 ps of hold
+uncertainty. The 320 ps of an ``adc`` input hold the chip's clock-to-output
+and wire up to the pin, and the 400 ps of a ``fec`` output hold the chip's
+wire and setup time beyond the pin.
+
+For these budgets to hold, the chip's registers that launch the samples and
+capture the decisions must be clocked together with the block's registers,
+at the mean arrival after the edge reaches the block's ``core_clk`` pin
+(411.0 ps at SS and 273.0 ps at FF, views). A chip register
+that is clocked later or earlier moves the budget by the same amount. The
+block's own slack bounds how far it may stray:
+
+======================= ============================ ==================================
+chip register           may be clocked later by      may be clocked earlier by
+======================= ============================ ==================================
+launching ``adc_*``     23.8 ps (setup at SS, p04)   11.8 ps (hold at FF, p04)
+capturing ``fec_*``     50.2 ps (hold at FF, p04)    91.1 ps (setup at SS, p04)
+======================= ============================ ==================================
+
+The same holds for the bus master's registers against the mean ``hclk``
+arrival, where the block keeps 404.4 ps of setup at SS and 11.2 ps of hold
+at FF on its inputs (p04).
+
+Resets
+------
+
+``core_rst_n`` is asserted asynchronously at any time and released through
+the two-stage ``reset_sync``, whose output clears the core domain
+synchronously because ASAP7's scan flops have no reset pin. ``hresetn`` is
+synchronous to ``hclk`` and clears the fabric registers directly. Both
+clears are synchronous, so each clock must run while its reset is low. The
+resets need no order: each clears only its own domain (:doc:`specification`,
+Resets). At power-up both are held, and the fabric answers an access that
+needs the core with ERROR until the core has left reset.
+
+============== ===================== =================================================
+reset          minimum length        first use after release
+============== ===================== =================================================
+``core_rst_n`` 8 ``core_clk`` cycles Released between edges n - 1 and n, the core
+                                     acts from edge n + 2 and the tiles from n + 3.
+                                     The first word on the pins is captured on
+                                     edge n + 2. STATUS.CORE_IN_RESET reads 0 at most
+                                     four ``hclk`` cycles after the release, and
+                                     accesses that need the core are taken from then.
+``hresetn``    6 ``hclk`` cycles     The first transfer after ``hresetn`` rises is
+                                     taken.
+============== ===================== =================================================
+
+``hresetn`` drives HREADYOUT and HRESP within the cycle it is sampled, so it
+must arrive within 500 ps of the mean ``hclk`` arrival, not the bus's
+1000 ps. ``core_rst_n`` into the synchronizer is bounded by one core period
+and has no hold or removal check there. Its other paths pass the test-mode
+bypass and are timed as if the pin changed 88 ps after the mean clock
+arrival. In test mode the bypass takes ``core_rst_n`` straight to the core
+domain, so the tester controls the reset from the pin.
+
+Scan
+----
+
+The block has 48 scan chains, each of one clock domain. Chains of the
+tiles come from t05 and those of the top from p03.
+
+========== ================================== ============ =============
+chains     flops                              clock        per chain
+========== ================================== ============ =============
+0 to 31    tile k has chains 2k and 2k + 1    ``core_clk`` 429
+32 to 46   the top's core domain              ``core_clk`` 835 or 836
+47         the top's fabric domain            ``hclk``     707
+========== ================================== ============ =============
+
+In shift mode ``scan_en`` and ``test_mode`` are held at 1 and both clocks
+run at 100 MHz. The tester drives and samples every pin within 3000 ps of
+the mean clock arrival of its domain (``constraints/blackthorn_shift.sdc``).
+The clock gates take ``scan_en`` on their test pin. In mission mode both are
+held at 0 and ``scan_out`` reads 0 on the top's own chains 32 to 47. The two
+flops of each synchronizer are not on any chain.
+
+Registers
+---------
+
+The register file is an AHB-Lite slave with a 12-bit byte address and 32-bit
+registers, listed in :doc:`interface` (Registers), with the rules for
+requests that meet and the software sequence for a commit. The chip maps
+the 4 KB window at an address of its own. ``ahb_htrans[0]`` is read by
+nothing, because a transfer is taken on HTRANS[1] alone.
+
+Views
+-----
+
+``make handoff`` writes the views from the routed layouts after the view
+check and the model timing below have run.
+
+================================= ====================================== ========= ===========================================
+file                              content                                corners   written by
+================================= ====================================== ========= ===========================================
+``blackthorn.gds``                the top merged with the tiles' layout  -         ``flow/blackthorn/gds_merge.py``
+``blackthorn.lef``                outline, signal pins on their edge     -         ``flow/blackthorn/views_abstract.tcl``
+                                  and layer, supply pins on M9, M1 to
+                                  M8 blocked
+``blackthorn_CORNER.lib``         timing model in functional mode        SS TT FF  ``flow/blackthorn/views.tcl``, a session
+                                                                                   for each corner
+``blackthorn_CORNER_arrival.txt`` mean register arrival of each clock    SS TT FF  ``flow/blackthorn/views.tcl``
+                                  from its pin (ps)
+``blackthorn.v``                  the top's netlist after the tile's     -         ``flow/eq_tile/final.tcl`` and
+                                                                                   ``flow/blackthorn/final.tcl``
+``blackthorn_CORNER.spef``        the top's nets                         SS TT FF  ``flow/blackthorn/final_report.tcl``
+``eq_tile_CORNER.spef``           the nets inside a tile                 SS TT FF  ``flow/eq_tile/final_report.tcl``
+``blackthorn_func.sdc``,          the constraints of the two modes       -         ``constraints/``
+``blackthorn_shift.sdc``
+================================= ====================================== ========= ===========================================
+
+Each model is written from the functional constraints without their
+``set_driving_cell`` lines, with the corner's extracted parasitics, and
+alone in its session. A driving cell on the clock pin would be counted
+into every arc, and a session with several corners loaded would give the
+fast model the slow clock-to-output delays. The models hold no derates.
+``scan_en``, ``test_mode`` and ``scan_out[32]`` to ``scan_out[47]`` have
+no arcs, because the functional mode holds them constant, and neither has
+``ahb_htrans[0]``, which nothing reads. Shift timing at the chip must
+therefore come from the shift constraints on the netlist.
+
+The constraints source the sign-off tool's ``sdc.tcl`` for
+``at_mean_arrival`` and name two cells inside the block
+(``u_reset_sync.stage_*``), so they apply to the block's netlist, not to
+the model. For timing across the block from the netlist, read
+``blackthorn.v`` with the kit's Liberty, link ``blackthorn``, read
+``blackthorn_CORNER.spef`` and then ``eq_tile_CORNER.spef`` with
+``-path u_tile_k`` for each of the 16 tiles. We loaded the hand-off of p03
+so at SS, and every driver had parasitics except 38 unconnected carry
+outputs.
+
+``make top-check-views`` compares the abstract with the floorplan's
+reports and each model's pins with the netlist's ports
+(``scripts/check_views.py``)::
+
+    check: outline           pass  378.540 x 189.270 um
+    check: pin_sides         pass  862 signal pins, 97 east M4, 187 south M5, 578 west M4
+    check: supply_pins       pass  VDD 22 and VSS 22 straps, all on M9
+    check: obstructions      pass  M1 to M7 blocked over the outline and the keep-out 0 139.27 50 189.27
+    check: liberty_pins      pass  blackthorn_SS.lib: 862 pins, the netlist's 862 ports
+    check: liberty_pins      pass  blackthorn_TT.lib: 862 pins, the netlist's 862 ports
+    check: liberty_pins      pass  blackthorn_FF.lib: 862 pins, the netlist's 862 ports
+    check: all view checks pass
+
+It was seen to fail on a copy of the abstract with ``hclk`` moved to the
+north edge and a copy of the FF model with ``fec_valid`` renamed
+``fec_vld``::
+
+    check: pin_sides         FAIL  2 problems, such as hclk not on the south edge; hclk moved from 224.652 0.042
+    check: liberty_pins      FAIL  2 problems, such as fec_valid missing; fec_vld not a port
+    check: the views FAIL
+
+Timing from the models
+----------------------
+
+``make top-views-timing`` times each model at SS and FF as a single
+instance in a wrapper whose ports carry the functional constraints: the
+drivers, loads, derates, case analysis and budgets
+(``flow/blackthorn/views_timing.tcl``). The model counts from the clock pin,
+so each budget is moved by that corner's mean arrival, which places the
+chip's registers where the previous section asks. The table compares the
+worst slack of each port group with the block's sign-off of p04, whose
+reports list the worst path of each endpoint.
+
+=============== ============== ============== ============== ==============
+ports           setup SS,      setup SS,      hold FF,       hold FF,
+                model (ps)     p04 (ps)       model (ps)     p04 (ps)
+=============== ============== ============== ============== ==============
+``adc_data``    +73.1          +29.9          +26.3          +11.8
+``adc_valid``   +72.0          +23.8          +26.0          +17.5
+``ahb_*`` in    +432.0         +404.4         +4.6           +11.2
+``hresetn``     +372.1         +372.7         +23.5          +28.3
+``core_rst_n``  +98.5          +67.0          -27.2          +29.0
+``scan_in``     +102.2         +61.8          +5.4           +11.6
+``fec_data``    +49.1          +91.1          +36.3          +50.2
+``fec_valid``   +164.2         +208.3         +80.4          +94.1
+``ahb_*`` out   +326.0         +372.7         +28.4          +28.3
+``scan_out``    +72.2          +114.7         +55.8          +69.7
+=============== ============== ============== ============== ==============
+
+The block's sign-off figures are +23.8 ps of setup at SS, on ``adc_valid``,
+and +9.4 ps of hold at FF on a scan path inside the top, which no model
+shows. From the models the worst input setup at SS reads 48.2 ps better than
+sign-off and the outputs read up to 46.7 ps worse. Both come from the
+derates. The model's checks are not derated, while the block's input paths
+were, and the chip's 5% falls on each output's whole clock-to-output arc,
+tree included. With the derates held off the model's instance, a trial by
+hand, the outputs came within 12.1 ps of sign-off at SS (``fec_data``
++87.9 ps) and FF (``fec_data`` hold +52.8 ps). At FF the inputs' hold reads
+up to 14.5 ps better or 6.6 ps worse than sign-off. When timing from the
+models, the chip should therefore keep 50 ps of setup at SS and 15 ps of
+hold at FF beyond what they show on the block's inputs, or time the block
+from the netlist and parasitics.
+
+The negative hold on ``core_rst_n`` is the removal check of the reset
+synchronizer's flops, which the block's constraints cut. The model cannot
+carry that exception into the synchronizer's cells, so the chip must cut
+the hold check at the block's ``core_rst_n`` pin with a
+``set_false_path -hold``. That also hides the reset's other paths, so the chip must drive
+``core_rst_n`` so that it changes no earlier than the block's mean
+``core_clk`` arrival, the minimum budget of 0, which the block's sign-off
+covers (+29.0 ps at FF, p04).
+
+Not checked
+-----------
+
+* The views are not compared with a committed copy (sign-off's ``rebuilt``
+  check is not applicable until they are committed), and the model timing
+  covers SS and FF only, not TT.
+* The abstract has no antenna values, so a chip net into the block can break
+  an antenna rule that the chip's own check does not see.
+* No LVS or DRC was run on the abstract against the GDS. The GDS is the one
+  that the block's sign-off checked (p04).
+* The models are of the functional mode only, hold no derates and cannot
+  carry path exceptions into the block's cells.
+* The IR drop is for the bump map above alone, and current density was not
+  checked because ASAP7 gives no limits.
+* Crosstalk from the chip's wiring beside or over the block and the PLL's
+  isolation by the keep-out were not analysed.
