@@ -100,6 +100,29 @@ flat: check-flat-SS check-flat-FF
 balance: check-flat-SS
 	python3 scripts/check_balance.py $(CHECKS_DIR)/flat/SS.txt
 
+# Endpoints under each timing exception of the top in both modes, on the
+# netlist of the top's sign-off run with the tiles by their slow Liberty.
+# It counts and judges nothing, so it is no part of checks.
+EXCEPTIONS_STA ?= sta -no_splash -exit
+EXCEPTIONS_MODES := func shift
+exceptions_reports = $(foreach mode,$(EXCEPTIONS_MODES),$(CHECKS_DIR)/exceptions/$(mode).txt)
+
+.PHONY: exceptions
+exceptions:
+	@mkdir -p $(CHECKS_DIR)/exceptions
+	@test -f $(FLAT_TOP_NETLIST) || { echo "FAIL: no routed netlist of the top in $(FLAT_TOP_NETLIST)"; exit 1; }
+	@for mode in $(EXCEPTIONS_MODES); do \
+	  rm -f $(CHECKS_DIR)/exceptions/$$mode.txt; \
+	  EXCEPTIONS_MODE=$$mode EXCEPTIONS_NETLIST=$(FLAT_TOP_NETLIST) EXCEPTIONS_TILE_LIB=$(CHECK_TILE_LIB) \
+	    EXCEPTIONS_REPORT=$(CHECKS_DIR)/exceptions/$$mode.txt $(EXCEPTIONS_STA) scripts/count_exceptions.tcl \
+	    > $(CHECKS_DIR)/exceptions/$$mode.log 2>&1 && grep -q "^$$mode timed_endpoints" $(CHECKS_DIR)/exceptions/$$mode.txt \
+	    || { tail -5 $(CHECKS_DIR)/exceptions/$$mode.log; echo "FAIL: the exceptions of $$mode were not counted"; exit 1; }; \
+	done
+	@cat $(exceptions_reports)
+	@awk '$$2 == "endpoints_summed_over_path_exceptions" { summed += $$3 } $$2 == "timed_endpoints" { timed += $$3 } \
+	  END { printf "both modes: %d endpoints summed over the path exceptions, %d timed endpoints\n", summed, timed }' \
+	  $(exceptions_reports)
+
 # The top's replication check on its latest stage, and a clean build of the
 # top through replication that must make the same copies. The clean build
 # takes the tile's views as they stand and never rebuilds the tile.
