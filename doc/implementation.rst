@@ -110,3 +110,183 @@ timing view (R9): the tiles' clock pins are reached 256 to 276 ps after the
 source at SS, and their flops 406 to 428 ps, against 405 to 439 ps for the
 top's own registers. The port registers lie within 17.9 ps of the mean
 arrival.
+
+Timing exceptions
+-----------------
+
+The top has two asynchronous clocks, ``core_clk`` (888 ps) and ``hclk``
+(2 ns), and two modes. Its constraints hold 15 exceptions. In each mode
+there is a case analysis on ``scan_en`` and on ``test_mode``, a bound on
+the core reset's way into ``u_reset_sync``, and a bound and a cut hold
+check on the crossings each way. There are no disabled arcs, clock groups
+or multicycle paths.
+
+The table gives what each exception covers on the routed top of p03, the
+layout that p04 signed off. A path exception covers the endpoints that its
+paths reach. A case analysis covers the endpoints it takes out of timing.
+``make exceptions`` (``scripts/count_exceptions.tcl``) regenerates the
+figures and lists each exception's endpoints by register group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 5 40 9 40
+
+   * - mode
+     - line
+     - exception
+     - endpoints
+     - reason
+   * - func
+     - 10
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - 0
+     - Mission mode holds the scan controls low.
+   * - func
+     - 11
+     - ``set_case_analysis 0 [get_ports test_mode]``
+     - 16
+     - Mission mode holds the scan controls low. The 16 are the ports ``scan_out[32]`` to ``[47]``, whose gates pass the top's own chains only in test mode.
+   * - func
+     - 71
+     - ``set_max_delay 888 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_cells u_reset_sync.stage_*]``
+     - 2
+     - The core reset is asserted at any time. The 2 are the ``RESETN`` pins of the two synchronizer stages.
+   * - func
+     - 72
+     - ``set_false_path -hold``, the same pins
+     - 2
+     - The stages absorb the release edge.
+   * - func
+     - 85
+     - ``set_max_delay 888 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]``
+     - 7,658
+     - Crossings go through synchronized flags, and the data they qualify settles within a period of the capturing clock.
+   * - func
+     - 86
+     - ``set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]``
+     - 35
+     - As line 85.
+   * - func
+     - 87
+     - ``set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]``
+     - 7,658
+     - The handshake holds the data.
+   * - func
+     - 88
+     - ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]``
+     - 35
+     - The handshake holds the data.
+   * - shift
+     - 11
+     - ``set_case_analysis 1 [get_ports scan_en]``
+     - 0
+     - Shift joins the chains.
+   * - shift
+     - 12
+     - ``set_case_analysis 1 [get_ports test_mode]``
+     - 0
+     - Shift opens the clock gates and lets the core reset bypass its synchronizer.
+   * - shift
+     - 44
+     - ``set_false_path -hold -from [get_ports core_rst_n] -to [get_cells u_reset_sync.stage_*]``
+     - 2
+     - The stages absorb the release, and shift bypasses their output.
+   * - shift
+     - 57
+     - ``set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]``
+     - 7,658
+     - Every chain holds one clock domain, so crossings carry no shift data. They keep the functional bound scaled to this period.
+   * - shift
+     - 58
+     - ``set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]``
+     - 7,658
+     - As line 57, without a hold check.
+   * - shift
+     - 61
+     - ``set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]``
+     - 35
+     - As line 57.
+   * - shift
+     - 62
+     - ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]``
+     - 35
+     - As line 57, without a hold check.
+
+The crossing exceptions name the two clocks, so they reach no path within
+a clock, and every path between the clocks is a crossing. An endpoint under
+them keeps its own clock's paths timed in full. Its crossing paths keep a
+bound of one period of the capturing clock without latency, and lose only
+their hold check. The 7,658 endpoints in ``core_clk`` are the registers
+that ``hclk`` loads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - registers in core_clk
+     - endpoints
+     - worst path from u_regfile
+   * - shadow copies ``u_shadow_*`` (FFE 4,224, mix 1,728, slicer 1,152)
+     - 7,104
+     - the staging set (``stage_tap``, ``stage_inv``, ``stage_thr``)
+   * - copy of the mix coefficients, ``u_core_ctrl.mirror_mix``
+     - 108
+     - the staging set (``stage_inv``)
+   * - RLS engine ``u_engine`` (``w``, ``s``, ``skip_count`` and five control bits)
+     - 261
+     - the commit select
+   * - frozen configuration in ``u_core_ctrl``
+     - 86
+     - the commit select
+   * - swap counter ``u_swap.count``
+     - 16
+     - the commit select
+   * - enables of the clock gates of the shadow copies and the mirror
+     - 49
+     - the commit select
+   * - snapshot word ``u_core_ctrl.snap_word``
+     - 32
+     - the snapshot address
+   * - first stages of the commit and snapshot request synchronizers
+     - 2
+     - the request flags
+
+The 35 endpoints in ``hclk`` are the snapshot copy ``u_regfile.snap_copy``
+(32, from ``snap_word``) and the first stages of the commit and snapshot
+acknowledge synchronizers and of the fabric's core reset synchronizer.
+Each start point is one of the crossings listed in
+``signoff/blackthorn.toml``, whose check passed in p04. The reset
+exceptions reach only the ``RESETN`` pins of the two stages. Their pattern
+also matches a tie cell that the layout named after ``stage_1``, which has
+no check and adds nothing.
+
+Note that ``scan_en`` at 0 takes no endpoint out of timing. It has no input
+delay in mission mode, and the scan flops' ``SI`` checks don't depend on
+``SE``, so the chains are timed in both modes. In shift the two case
+analyses move slacks through the muxes and gates they drive, but untime
+nothing.
+
+Sign-off reports 15 exceptions and 30,778 excepted endpoints of 74,038
+timed ones. Our counts agree with it exception by exception, but the two
+totals count differently:
+
+========================================= ======== ======== ========
+figure                                    func     shift    both
+========================================= ======== ======== ========
+endpoints summed over the path exceptions 15,390   15,388   30,778
+endpoints under any exception             7,711    7,695    15,406
+timed endpoints                           37,011   37,027   74,038
+========================================= ======== ======== ========
+
+Sign-off's 30,778 adds up each path exception's endpoints. A crossing
+endpoint thus counts twice in a mode, for its bound and for its cut hold
+check, and again in the other mode, while the case analyses add nothing.
+Its 74,038 adds up the distinct timed endpoints of the two modes. Taken
+once each, the endpoints under an exception are 21% of those timed in
+either mode, and 7,104 of them are the shadow copies. In func the figure
+includes the 16 scan outputs that ``test_mode`` holds low.
+
+To time as sign-off does, the count frees the ``SE`` pin of every clock
+gate. OpenSTA passes no clock through a gate whose ``SE`` is held at 1, so
+in shift it would leave the registers behind the gates untimed (15,408
+timed endpoints, 446 under the crossing bound).
