@@ -18,8 +18,8 @@ lines of ``flow/blackthorn.mk``, the thread count set both on the command
 line and through ``TOP_THREADS``. The trials ran one after another. Then one
 change was made at a time: the hooks in ``tools/layout`` left out, all of
 them or only the tree's or the estimates' one, each on 4 and 6 threads.
-Last, the detailed route with its routed repair was run on 4 threads from
-trial a's global route, against the build's run on 8.
+Last, the detailed route with its routed repair was run twice on 4 threads,
+from the global routes of trials a and d, against the build's run on 8.
 
 Results
 -------
@@ -40,7 +40,7 @@ d          4       committed         26.8   25.6 / 22.0    +31.0  +10.0 43,756 i
 e          4, 6    no hooks          26.5   187.8 / 156.7  -585.8 -4.5  72,049 same on 4 and 6
 f          4, 6    no tree hook      24.6   24.6 / 23.2    -49.8  +5.6  44,771 same on 4 and 6
 g          4, 6    no estimates hook 18.1   44.6 / 40.0    +20.6  +10.0 45,261 same on 4 and 6
-route      4       committed                               +31.1  +10.1        identical to the
+route      4, 4    committed                               +31.1  +10.1        identical to the
                                                                                build's on 8
 ========== ======= ================= ====== ============== ====== ===== ====== ==================
 
@@ -56,7 +56,7 @@ cells. The clock report after the global route, in every committed trial::
 
 The tree took 5 to 8 s, the repair 17 to 24 s and the global route 20 to
 26 s on either count, on a machine shared with other builds. The detailed
-route took 15 min on 4 threads, against 8 min for the build's on 8.
+route took 14 and 15 min on 4 threads, against 8 min for the build's on 8.
 
 Conclusion
 ----------
@@ -73,5 +73,5 @@ committed flow at both counts. No setting needs to change. The flow's
 script; the make variable sets the router's count.
 
 Not run: the tree, repair and global route on 8 threads, since our runs
-were held to 6 threads; a second detailed route at one count; the stages
-before the tree and after routing; the tile's flow.
+were held to 6 threads, the detailed route on 6, the stages before the
+tree and after routing, and the tile's flow.
