@@ -98,7 +98,6 @@ set hold_dont_use {*_ASAP7_75t_SL}
 # routing
 set route_layers M2-M7
 set route_layer_adjustment 0.10
-set route_threads 8
 
 # sign-off corners, each timed in a session of its own
 set final_corners {SS TT FF}
