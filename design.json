@@ -63,7 +63,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 14,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

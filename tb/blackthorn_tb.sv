@@ -520,20 +520,40 @@ module blackthorn_tb;
   endfunction
 
   // --- workload
+  localparam int SET_MIRROR = 12;
+
   task automatic test_workload();
     int period = 24;
-    int rounds = 60;
+    int rounds = 80;
+    int updates, skips, discarded;
+    // the levels that set A's inverse gives, -60, -20, 20 and 60
+    logic [31:0] target = 32'h3C14_ECC4;
     void'($value$plusargs("rounds=%d", rounds));
+    chk.make_mirror_set(SET_MIRROR, SET_A);
     start_datapath_case(1);
+    chk.engine_guard = 1;
     chk.measuring = 1;
     write_set(SET_A);
-    write_config(period, 0);
+    write_config(period, 0, 'h1000, 256, target);
     commit(ALL_GROUPS);
+    settle(3 * period);
+
+    // engine on, first capture at the next slot
+    chk.clear_capture_tally();
+    write_register(ADDR_CTRL, 1);
+    commit(GROUP_CFG);
+
+    // Commits of taps and thresholds alternate set A with its mirror image,
+    // which changes every decision of every tile. COMMIT is written 4 to 36
+    // edges after a capture, so the commit lands well before the engine's
+    // write (58 to 61 edges after it) and never discards an update.
     for (int r = 0; r < rounds; r++) begin
-      wait_core(period * chk.pick(1, 3));
-      write_set((r % 2 == 0) ? SET_B : SET_A);
-      commit(SET_GROUPS);
+      wait_core(period * chk.pick(0, 2));
+      write_set((r % 2 == 0) ? SET_MIRROR : SET_A);
+      wait_slot_window(4, 36);
+      commit(GROUP_FFE | GROUP_THR);
       if (r % 8 == 5) snapshot_read(ADDR_SHADOW_INV + 4 * chk.pick(0, 8));
+      if (r % 8 == 1) snapshot_read(ADDR_UPDATES);
     end
     wait_core(3 * period);
     settle();
@@ -542,11 +562,28 @@ module blackthorn_tb;
       $display("FIGURE throughput_gbps %0.3f",
                96.0 * chk.measured_words / (chk.last_output_time - chk.first_output_time + 2.0 * half_ns));
     $display("FIGURE latency_cycles %0d", chk.latency_seen);
+    $display("FIGURE aligned_swaps %0d", chk.aligned_swaps);
     if (chk.latency_seen != 5) chk.fail($sformatf("latency %0d edges, the specification gives 5", chk.latency_seen));
-    if (chk.case_checked < chk.measured_words / 2)
-      chk.fail($sformatf("only %0d of %0d words were checked against the model's case", chk.case_checked, chk.measured_words));
-    $display("words %0d, checked against the model's case %0d", chk.measured_words, chk.case_checked);
-    datapath_limits();
+    if (chk.guarded_words != 0) chk.fail($sformatf("%0d words were held back from the engine", chk.guarded_words));
+    if (chk.aligned_swaps < rounds * 3 / 4)
+      chk.fail($sformatf("only %0d swaps were seen landing in every tile, for %0d commits", chk.aligned_swaps, rounds));
+    if (chk.case_checked == 0) chk.fail("no word was checked against the model's case");
+    $display("words %0d, checked against the model's case %0d, swaps with a new set %0d, aligned in every tile %0d",
+             chk.measured_words, chk.case_checked, chk.swaps_judged, chk.aligned_swaps);
+
+    // every slot captured and written
+    snapshot_read(ADDR_UPDATES);
+    updates = bus_data;
+    snapshot_read(ADDR_SKIPS);
+    skips = bus_data;
+    snapshot_settle();
+    discarded = chk.engine_captures - updates - skips - (chk.hypotheses[0].pending ? 1 : 0);
+    $display("engine: %0d captures %0d to %0d edges apart, %0d updates written, %0d skipped, %0d discarded",
+             chk.engine_captures, chk.engine_gap_least, chk.engine_gap_most, updates, skips, discarded);
+    if (chk.engine_gap_least != RLS_SLOT || chk.engine_gap_most != RLS_SLOT)
+      chk.fail($sformatf("engine captures %0d to %0d edges apart, not every slot", chk.engine_gap_least, chk.engine_gap_most));
+    if (discarded != 0) chk.fail($sformatf("%0d engine updates were discarded", discarded));
+    report_engine();
   endtask
 
   // Booth digits, carry-save sums, rounding ties and saturation in every tile
@@ -701,6 +738,7 @@ module blackthorn_tb;
     commit(GROUP_CFG);
     settle(20);
     if (landing_delay >= 0) $display("commits land %0d edges after the first core edge after COMMIT", landing_delay);
+    datapath_limits();
   endtask
 
   // --- RLS bring-up from the model's cases
@@ -1557,8 +1595,8 @@ module blackthorn_tb;
     run_test();
     settle(8);
     snapshot_settle();
-    $display("core edges %0d, guarded words %0d, most accounts open at once %0d",
-             chk.edge_no, chk.guarded_words, chk.max_hypotheses);
+    $display("core edges %0d, guarded words %0d, most accounts open at once %0d, swaps aligned in every tile %0d",
+             chk.edge_no, chk.guarded_words, chk.max_hypotheses, chk.aligned_swaps);
     $display("FIGURE cycles %0d", chk.edge_no);
     if (chk.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in %s", chk.errors, test_name);

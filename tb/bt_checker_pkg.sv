@@ -218,6 +218,20 @@ package bt_checker_pkg;
       end
     endfunction
 
+    // Negated taps negate every soft value, and a threshold h moved to 1 - h
+    // then counts the levels from the other end. Every level l becomes 3 - l,
+    // so the two sets differ in every decision outside saturation.
+    function void make_mirror_set(int number, int from);
+      for (int c = 0; c < 3; c++)
+        for (int i = 0; i < TAPS; i++) set_ffe[number][c][i] = (set_ffe[from][c][i] == -128) ? 127 : -set_ffe[from][c][i];
+      set_inv[number] = set_inv[from];
+      for (int t = 0; t < 3; t++)
+        for (int l = 0; l < 3; l++) begin
+          int value = 1 - set_thr[from][3 * t + 2 - l];
+          set_thr[number][3 * t + l] = (value > 127) ? 127 : value;
+        end
+    endfunction
+
     // inverse estimate with an angle error
     function void make_estimate(int number, real error);
       real m [3][3];
@@ -902,7 +916,7 @@ package bt_checker_pkg;
       rls_update(h.w, h.factor, y, level, h.target, h.floor, skip, w_next, factor_next, inverse);
       h.pending = 1;
       h.pending_skip = skip;
-      h.pending_lo = c + (skip ? 1 : 3);
+      h.pending_lo = c + (skip ? 1 : 58);
       h.pending_hi = c + (skip ? 3 : 61);
       if (!skip) begin
         h.pending_w = w_next;
@@ -912,6 +926,31 @@ package bt_checker_pkg;
       h.request = 0;
       h.last_capture = c;
       h.hold = 0;
+      count_capture(c);
+    endfunction
+
+    // capture edges seen under any account
+    int engine_captures = 0;
+    int engine_last_counted = -1;
+    int engine_gap_least = 0;
+    int engine_gap_most = 0;
+
+    function void count_capture(int c);
+      if (c <= engine_last_counted) return;
+      if (engine_captures > 0) begin
+        int gap = c - engine_last_counted;
+        if (engine_captures == 1 || gap < engine_gap_least) engine_gap_least = gap;
+        if (gap > engine_gap_most) engine_gap_most = gap;
+      end
+      engine_captures++;
+      engine_last_counted = c;
+    endfunction
+
+    function void clear_capture_tally();
+      engine_captures = 0;
+      engine_last_counted = -1;
+      engine_gap_least = 0;
+      engine_gap_most = 0;
     endfunction
 
     // slot timer and capture on edge c
@@ -952,8 +991,90 @@ package bt_checker_pkg;
       end
     endfunction
 
+    // swap landing in every tile
+    localparam int LANDING_OPEN = 0;
+    localparam int LANDING_ALIGNED = 1;
+    localparam int LANDING_SPLIT = 2;
+
+    int aligned_swaps = 0;
+    int swaps_judged = 0;
+    string landing_spread = "";
+
+    // Each tile's first new word is bounded by the words it decided with the
+    // old set and those it decided with the new one, where the two differ in
+    // that tile. The landing is pinned when every tile bounds it to one word.
+    function int swap_landing(int c, int sets[6]);
+      logic [95:0] old_words [4];
+      logic [95:0] new_words [4];
+      int lo [TILES];
+      int hi [TILES];
+      int first = c - 2;
+      int common_lo = first;
+      int common_hi = first + 4;
+      bit pinned = 1;
+      for (int n = 0; n < 4; n++) begin
+        old_words[n] = decisions(first + n, sets[0], sets[1], sets[2]);
+        new_words[n] = decisions(first + n, sets[3], sets[4], sets[5]);
+      end
+      landing_spread = "";
+      for (int k = 0; k < TILES; k++) begin
+        lo[k] = first;
+        hi[k] = first + 4;
+        for (int n = 0; n < 4; n++) begin
+          logic [5:0] was, will, seen;
+          for (int t = 0; t < 3; t++) begin
+            was[2 * t +: 2] = old_words[n][32 * t + 2 * k +: 2];
+            will[2 * t +: 2] = new_words[n][32 * t + 2 * k +: 2];
+            seen[2 * t +: 2] = observed[(first + n) % RING][32 * t + 2 * k +: 2];
+          end
+          if (was == will) continue;
+          if (seen == will && first + n < hi[k]) hi[k] = first + n;
+          else if (seen == was && first + n + 1 > lo[k]) lo[k] = first + n + 1;
+        end
+        if (lo[k] > common_lo) common_lo = lo[k];
+        if (hi[k] < common_hi) common_hi = hi[k];
+        if (lo[k] != hi[k]) pinned = 0;
+        landing_spread = {landing_spread, $sformatf(" t%0d:%0d-%0d", k, lo[k], hi[k])};
+      end
+      if (common_lo > common_hi || (pinned && common_lo != c)) return LANDING_SPLIT;
+      return pinned ? LANDING_ALIGNED : LANDING_OPEN;
+    endfunction
+
+    function bit landing_words_valid(int c);
+      for (int w = c - 2; w < c + 2; w++)
+        if (w < 1 || expect_state[w % RING] != 1) return 0;
+      return 1;
+    endfunction
+
+    // Every old and new set that some account holds across the swap is tried.
+    // A swap counts when all the readings that fit the words pin it to its edge.
+    function void check_swap_landing(int c, int pairs[$][6]);
+      int fitting = 0;
+      int aligned = 0;
+      string spread = "";
+      foreach (pairs[n]) begin
+        int status;
+        if (pairs[n][0] == pairs[n][3] && pairs[n][1] == pairs[n][4] && pairs[n][2] == pairs[n][5]) continue;
+        status = swap_landing(c, pairs[n]);
+        if (status == LANDING_SPLIT) begin
+          if (spread == "") spread = landing_spread;
+          continue;
+        end
+        fitting++;
+        if (status == LANDING_ALIGNED) aligned++;
+      end
+      if (spread == "" && fitting == 0) return;
+      swaps_judged++;
+      if (fitting == 0)
+        fail($sformatf("the swap on edge %0d does not land on that word in every tile, first new word by tile:%s", c, spread));
+      else if (aligned == fitting) aligned_swaps++;
+    endfunction
+
     // edge c under every account
     function void advance_hypotheses(int c);
+      int swap_pairs [$][6];
+      bit all_swap = 1;
+
       // reset, engine and swap
       stage.delete();
       foreach (hypotheses[n]) begin
@@ -979,13 +1100,27 @@ package bt_checker_pkg;
         end
         engine_edge(h, c);
         if (h.swap_at(c)) begin
+          int sets [6];
+          sets[0] = h.tile_ffe;
+          sets[1] = h.tile_inv;
+          sets[2] = h.tile_thr;
           if (h.pending && !h.pending_skip && c - 1 >= h.pending_lo) begin
             Hypothesis landed = h.clone();
             land_engine(landed);
             do_swap(landed, c);
             stage.push_back(landed);
+            sets[3] = landed.tile_ffe;
+            sets[4] = landed.tile_inv;
+            sets[5] = landed.tile_thr;
+            swap_pairs.push_back(sets);
           end
           do_swap(h, c);
+          sets[3] = h.tile_ffe;
+          sets[4] = h.tile_inv;
+          sets[5] = h.tile_thr;
+          swap_pairs.push_back(sets);
+        end else begin
+          all_swap = 0;
         end
         stage.push_back(h);
       end
@@ -1020,6 +1155,7 @@ package bt_checker_pkg;
       end
 
       filter_by_output(c);
+      if (swap_pairs.size() > 0 && all_swap && landing_words_valid(c)) check_swap_landing(c, swap_pairs);
       collect_snapshots(c);
       merge_hypotheses();
     endfunction
