@@ -26,40 +26,21 @@
     "sync": true
   },
   "bench": {
-    "top": "blackthorn_tb",
+    "top": "eq_tile_tb",
     "files": [
-      "rtl/sync_cell.sv",
-      "rtl/reset_sync.sv",
-      "rtl/adc_capture.sv",
-      "rtl/coef_shadow.sv",
-      "rtl/shadow_arbiter.sv",
-      "rtl/swap_ctrl.sv",
-      "rtl/ahb_regfile.sv",
-      "rtl/core_ctrl.sv",
-      "rtl/rls_mul.sv",
-      "rtl/rls_divider.sv",
-      "rtl/rls_cordic.sv",
-      "rtl/rls_engine.sv",
-      "rtl/fec_out.sv",
-      "rtl/blackthorn.sv",
       "tb/bt_reference_pkg.sv",
-      "tb/bt_checker_pkg.sv",
-      "tb/blackthorn_tb.sv"
+      "tb/eq_tile_model_pkg.sv",
+      "tb/eq_tile_tb.sv"
     ],
-    "instance": "dut.u_tile_13",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=swap +seed=2",
-      "+test=swap +seed=12 +hphase=843",
-      "+test=rls +seed=3",
-      "+test=rls_review +seed=4",
-      "+test=core_reset +seed=5",
-      "+test=reset_sweep +seed=6",
-      "+test=reset_sweep +seed=16 +hphase=1501",
-      "+test=fabric_reset +seed=7",
-      "+test=staging +seed=8",
-      "+test=staging +seed=18 +hphase=1203",
-      "+test=bus +seed=9"
+      "+test=reset +seed=2",
+      "+test=reset +seed=3",
+      "+test=swap +seed=4",
+      "+test=random +seed=5",
+      "+test=random +seed=6",
+      "+test=limits +seed=7",
+      "+test=rounding +seed=8"
     ],
     "data": [
       "tests/cases"
