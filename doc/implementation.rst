@@ -29,6 +29,24 @@ engine (about 11,000 cells, of which three 16 x 19 multiplier lanes, four
 CORDIC pairs, three gain compensation units and the divider). The shadow
 copies hold 16 x 444 = 7,104 flops at 11 taps.
 
+The planned sizes in :doc:`specification` were corrected to these results:
+about 8,000 cells for the tile, about 24,000 for the top's own logic and
+about 150,000 in all. Measured by level in the clean build (run s01), where
+the tile's synthesis keeps every register for the equivalence check:
+
+=============== ============ ============ ======== ======= =========
+level           synthesized  placed       buffers  taps    instances
+=============== ============ ============ ======== ======= =========
+``eq_tile``     7,841        10,050       2,152    448     16
+``blackthorn``  23,476       43,799       13,557   8,692   1
+whole block     148,932      204,599
+=============== ============ ============ ======== ======= =========
+
+Placed counts are the routed databases' cells without taps and fillers, and
+include the buffers. The top places nearly twice what it synthesizes,
+because of the 3,216 replicated registers and the buffers that carry the
+samples and decisions across the die.
+
 Tile outline
 ------------
 
