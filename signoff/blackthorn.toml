@@ -1,6 +1,10 @@
 include = "signoff/blackthorn.limits.toml"
 design = "design.json"
 
+# The flat read of the top's RTL, with the RLS engine, takes about 9 minutes
+# alone on this machine, so the default 15-minute limit failed under load.
+patience = 6
+
 [files]
 synth = "build/blackthorn/1_synth.v"
 def = "build/blackthorn/6_final.def"
