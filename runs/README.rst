@@ -143,3 +143,47 @@ run that decided something has a record beside this table.
      - 0
      - 7,984
      - :doc:`p04_top_signoff`
+   * - c02
+     - 5282e85
+     - both
+     - scan shift and capture on the routed netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c02_scan_capture`
+   * - x01
+     - beb63fa
+     - blackthorn
+     - tree, repair, global route on 4 and 6 threads
+     - +31.0 (global route)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - -
+     - 43,756 cells
+     - :doc:`x01_thread_counts`
+   * - ci02
+     - 0070b10
+     - both
+     - CI with the top's floorplan on a placed tile
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci02_top_floorplan`
+   * - s01
+     - beb63fa, fe69cf1
+     - both
+     - clean build, whole sign-off
+     - +23.8
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 7,984; tile 1,401
+     - :doc:`s01_clean_build`
