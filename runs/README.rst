@@ -143,6 +143,17 @@ run that decided something has a record beside this table.
      - 0
      - 7,984
      - :doc:`p04_top_signoff`
+   * - c01
+     - b329276
+     - both
+     - own checks on bad inputs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c01_checks`
    * - c02
      - 5282e85
      - both
