@@ -24,6 +24,15 @@ lef = "build/eq_tile/views/eq_tile.lef"
 gds = "build/eq_tile/6_final.gds"
 lib = { slow = "build/eq_tile/views/eq_tile_SS.lib", typical = "build/eq_tile/views/eq_tile_TT.lib", fast = "build/eq_tile/views/eq_tile_FF.lib" }
 
+# the block's abstract and timing models, committed for chip integration
+[[rebuilt]]
+committed = "views/blackthorn.lef"
+built = "build/blackthorn/views/blackthorn.lef"
+
+[[rebuilt]]
+committed = "views/blackthorn_*.lib"
+built = "build/blackthorn/views/blackthorn_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
