@@ -129,8 +129,11 @@ exceptions:
 CHECK_TOP_ENV = TOP_BUILD=$(CHECK_TOP_DIR) TOP_THREADS=$(TOOL_THREADS) TILE_LEF=$(CHECK_TILE_LEF) TILE_LIB=$(CHECK_TILE_LIB)
 REBUILD_DIR = $(CHECKS_DIR)/rebuild
 
+# runs/replication.tsv is the committed record of the copies, so a build
+# that copies other registers shows against it as well as against its rebuild.
 replication: check-replication-final check-replication-rebuild
 	python3 scripts/compare_replication.py $(CHECK_TOP_DIR)/reports/replication.tsv $(REBUILD_DIR)/reports/replication.tsv
+	python3 scripts/compare_replication.py runs/replication.tsv $(CHECK_TOP_DIR)/reports/replication.tsv
 
 check-replication-final:
 	@mkdir -p $(CHECKS_DIR)

@@ -11,7 +11,7 @@ KEY = ("register", "copy", "tile", "edge", "pins")
 
 def read_copies(path):
     with open(path, newline="") as records:
-        rows = list(csv.DictReader(records, delimiter="\t"))
+        rows = list(csv.DictReader((line for line in records if not line.startswith("#")), delimiter="\t"))
     if not rows or any(column not in rows[0] for column in (*KEY, "distance_um")):
         raise ValueError(f"{path} holds no replication record")
     copies = Counter(tuple(row[column] for column in KEY) for row in rows)
