@@ -47,3 +47,8 @@ max = 49.2
 figure = "die_height_um"
 min = 49.4
 max = 49.42
+
+# planted faults, one hazard of the design each
+[[fault]]
+patch = "tests/faults/bank_reset_load.patch"
+fails = "bench:run/test=reset,seed=2"
