@@ -198,3 +198,14 @@ run that decided something has a record beside this table.
      - 0
      - 7,984; tile 1,401
      - :doc:`s01_clean_build`
+   * - s02
+     - e562994
+     - both
+     - whole sign-off with the new benches, SIGNOFF PASS
+     - +23.8
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 7,984; tile 1,401
+     - :doc:`s02_new_benches`

@@ -1,5 +1,6 @@
 name,figure,value
-blackthorn,bench_cycles,11849
+blackthorn,bench_aligned_swaps,81
+blackthorn,bench_cycles,9958
 blackthorn,bench_latency_cycles,5
 blackthorn,bench_throughput_gbps,108.108
 blackthorn,cell_area_um2,7983.89
@@ -10,14 +11,14 @@ blackthorn,exceptions,15
 blackthorn,hold_slack_ns,0.009372
 blackthorn,max_delays_ns,12.888
 blackthorn,period_ns,0.888
-blackthorn,power_mw,96.3058
+blackthorn,power_mw,102.761
 blackthorn,setup_slack_ns,0.023843
 blackthorn,synth_cells,23476
 blackthorn,timed_endpoints,74038
 blackthorn,wire_length_um,1.01155e+06
-eq_tile,bench_cycles,11849
-eq_tile,bench_latency_cycles,5
-eq_tile,bench_throughput_gbps,108.108
+eq_tile,bench_cycles,19483
+eq_tile,bench_latency_cycles,4
+eq_tile,bench_throughput_gbps,6.757
 eq_tile,cell_area_um2,1401.27
 eq_tile,core_area_um2,2325.35
 eq_tile,die_area_um2,2430.68
@@ -25,7 +26,7 @@ eq_tile,excepted_endpoints,0
 eq_tile,exceptions,2
 eq_tile,hold_slack_ns,0.003677
 eq_tile,period_ns,0.888
-eq_tile,power_mw,3.81611
+eq_tile,power_mw,4.1715
 eq_tile,setup_slack_ns,0.026835
 eq_tile,synth_cells,7841
 eq_tile,timed_endpoints,3522
