@@ -183,3 +183,94 @@ Second review
      - ``fec_`` port paths beside the stage-balance report: +50.3 ps at SS
        post-route, stages within 17.1 ps (run p02); port skew in
        sign-off's clock check: pass
+
+Closure
+-------
+
+Found while taking the design through a build from a clean checkout and
+preparing the hand-off. Each row changed the design's build, tests or
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The top's GDS merge reads the tile's GDS, but its make rule did not
+       name it, so a build from a clean checkout stopped at the merge.
+     - high
+     - The merge's rule depends on the tile's GDS when both flows are
+       included.
+     - clean builds s01 and r01: pass
+   * - C2
+     - The reset of the tile's swap delay line (``ffe_a_swap``) was a
+       surviving mutant: the top clears ``swap`` and holds the coefficient
+       pins during the tile reset, so no top output shows it.
+     - medium
+     - The tile has its own testbench at its ports, which drives ``swap``
+       and the coefficient pins during and after the tile reset.
+     - tile bench ``reset`` and ``swap``; tile mutants 30 of 30 and 20 of
+       20 (run s02)
+   * - C3
+     - The sustained workload kept the RLS engine off, so the power and IR
+       figures left out the engine.
+     - medium
+     - The workload runs the engine every 64 cycles at full rate and is
+       still checked word for word; power and IR were signed off again.
+     - bench ``workload``; sign-off power 102.8 mW, IR 2.10% (run s02)
+   * - C4
+     - A swap that reaches one tile an edge late could pass if the sets
+       before and after it gave the same decisions in that tile.
+     - high
+     - The workload's commits alternate a set with its mirror image, which
+       changes every decision of every tile, and each swap is judged tile
+       by tile (``FIGURE aligned_swaps``).
+     - bench ``workload``: 81 swaps aligned in all sixteen tiles (run s02)
+   * - C5
+     - A coefficient bank that misses its reset load was listed as covered
+       by the gate-level runs from random starts, which had not been tried.
+     - medium
+     - The fault was planted and is now a listed fault of the tile; the
+       tile's testbench catches it.
+     - sign-off faults check at the tile (``bank_reset_load``); see
+       :doc:`verification`
+   * - C6
+     - Scan capture was not simulated, so a chain map or clock gate that
+       breaks capture would pass.
+     - medium
+     - The scan check runs four capture cycles and compares every flop with
+       the RTL from the same loaded state.
+     - ``make checks`` scan at both levels (run c02)
+   * - C7
+     - 30,778 of 74,038 timed endpoints at the top were under an exception,
+       with no account by exception.
+     - low
+     - ``make exceptions`` counts the endpoints of each exception;
+       :doc:`implementation` gives the table and reconciles it with
+       sign-off's figures.
+     - ``make exceptions`` on the routed top (runs p03, s02)
+   * - C8
+     - CI held only the tile's placed design to the floorplan targets.
+     - low
+     - CI builds the top's floorplan against an abstract of the placed tile
+       and checks keep-out, pin sides, tile orientation, channels and
+       layers.
+     - CI (run ci02)
+   * - C9
+     - The top's layout was not known to repeat on another thread count.
+     - low
+     - None needed: the stages repeat byte for byte on 4 and 6 threads (8
+       for routing); the counts are pinned in the make files.
+     - run x01; s01 and s02 rebuilt the signed-off layout byte for byte
+   * - C10
+     - The top's timing model cannot carry the reset synchronizer's cut
+       hold check, so ``core_rst_n`` shows a hold miss in the model alone.
+     - low
+     - None in the block: :doc:`integration` tells the chip to cut that
+       hold check and keep the reset's minimum length.
+     - model timing against the port budgets (``make top-views-timing``)
