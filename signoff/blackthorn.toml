@@ -169,3 +169,16 @@ reason = "snapshot address, held while the snapshot request is high and read on 
 scheme = "qualified"
 from = ["u_core_ctrl.snap_word"]
 reason = "snapshot word, held while the snapshot acknowledge is high and copied on the edge the synchronized acknowledge is first seen"
+
+# planted faults, one hazard of the design each
+[[fault]]
+patch = "tests/faults/swap_late_tile.patch"
+fails = "bench:run/test=workload,seed=1"
+
+[[fault]]
+patch = "tests/faults/factor_wrap.patch"
+fails = "bench:run/test=rls,seed=3"
+
+[[fault]]
+patch = "tests/faults/engine_write_in_window.patch"
+fails = "bench:run/test=rls_review,seed=4"
