@@ -60,19 +60,70 @@ utilization, clock insertion and skew, latency from the bench). Each check
 was seen to fail on a hand-made bad input; ``runs/c01_checks.rst`` lists
 them.
 
+Planted faults
+--------------
+
+The design's own hazards are listed as ``[[fault]]`` entries at the end of
+both sign-off configurations. For each entry the faults check applies the
+patch from ``tests/faults`` to a copy of the project and runs the named
+check on that copy and on a clean one. The entry passes when the named run
+fails on the faulted copy only.
+
+========================== ========== ================================== ==================
+patch                      level      fault                              run that must fail
+========================== ========== ================================== ==================
+``bank_reset_load``        eq_tile    the threshold bank loads on the    ``reset``, seed 2
+                                      swap only, not during tile reset
+``swap_late_tile``         blackthorn tile 15 samples ``swap`` one edge  ``workload``
+                                      after the other tiles
+``factor_wrap``            blackthorn the forgetting product of          ``rls``
+                                      ``S[2][2]`` wraps instead of
+                                      saturating
+``engine_write_in_window`` blackthorn an engine write of the inverse is   ``rls_review``
+                                      granted inside the swap window
+========================== ========== ================================== ==================
+
+Each entry names the run that judges its hazard most directly, though most
+of the faults fail more runs than that. The late swap fails 11 of the top's
+12 runs (all but ``rls``), the wrapped factor fails ``rls`` and
+``rls_review``, and the bank fault fails all eight runs of the tile's bench.
+The engine write in the window fails ``rls_review`` alone, on the RTL's
+``no_write_in_window`` assertion. Every fault is caught on the RTL, so no
+entry needs a build. Most of the check's time goes into building the bench,
+once for each fault and once for the clean copy. The check took 22 minutes
+at the tile on one core and 26 minutes at the top on three.
+
+We also planted the bank fault by hand in each check that could see it:
+
+====================================== ==================================================
+check                                  result with the bank fault
+====================================== ==================================================
+four-state reset (``make xcheck``)     passes, so the fault is not seen
+top's bench                            11 of 12 runs fail, all but ``rls``
+tile's bench                           all 8 runs fail
+gate-level simulation of the tile      15 of 16 items fail over the two netlists, and
+                                       ``workload`` passes from most starts
+====================================== ==================================================
+
+The two-state benches start every register at zero, so the bank holds zero
+thresholds until the first swap, and the first words after reset match no
+set. The fault is listed against the tile's ``reset`` run rather than the
+gate-level runs, which would also need both netlists rebuilt.
+
 Known weaknesses
 ----------------
 
 * The four-state reset check cannot see a bank that misses its reset load.
   The bank clock gates' enables are unknown for the first edges after
   power-up, and a 0 to X edge on a gated clock loads the bank in four-state
-  simulation, so the reset set arrives anyway. The gate-level runs from
-  random two-state starts in the sign-off command cover this case.
-* The workload runs with the engine off, so that every word can be checked
-  against the model's fixed sets. The power figure therefore leaves out the
-  engine's activity, which only the two RLS runs exercise.
-* Scan is not exercised by the testbench; the scan shift simulation covers
-  shift only, not capture.
+  simulation, so the reset set arrives anyway. The two-state benches and the
+  gate-level runs do see it (see `Planted faults`_).
+* The deferral of an engine write by the swap window is exercised only in
+  ``rls_review``. With the window left out of the engine's grant, the
+  ``workload`` run still passes, although the engine writes there under
+  swaps of period 24, so none of its write requests met a swap window.
+* Scan is not exercised by the testbench. The scan check shifts every chain
+  and captures four cycles from random states (``runs/c02_scan_capture.rst``).
 * The bench treats the engine as idle from 63 edges after a capture, where
   the specification gives 64 cycles as a bound; its own stimulus drives a
   word invalid rather than rely on the earlier edge.
