@@ -2,9 +2,9 @@ Blackthorn-SVR verification
 ===========================
 
 The design is checked against :doc:`specification` in three ways: a
-bit-exact reference model with its own unit tests, a self-checking
-testbench of the top written from the specification, and the project's own
-checks of what the sign-off command does not measure.
+bit-exact reference model with its own unit tests, self-checking
+testbenches of the top and of the tile written from the specification, and
+the project's own checks of what the sign-off command does not measure.
 
 Reference model
 ---------------
@@ -29,10 +29,12 @@ surviving state. ``tb/README.rst`` describes the runs.
 ============== ============================================================
 run            what it shows
 ============== ============================================================
-workload       every word of the model's stream bit-exact under swaps and
-               alternating commits; throughput and latency figures
+workload       every word valid under swaps of period 24 while the RLS engine
+               captures every 64 cycles and writes each update; every word
+               bit-exact under the bench's accounts; throughput, latency and
+               aligned-swap figures, and the activity for the power figure
 swap           refused periods, commits in every phase of periods 5 and 6,
-               period 0
+               period 0, then the datapath limits
 rls            bring-up on a rotated, PDL-impaired channel; weights, factor
                and counts bit-exact with the model; loss of light; saturation
 rls_review     threshold-only commit, inverse commit during an update, the
@@ -49,16 +51,46 @@ bus            register map, byte lanes, undefined bits, error responses
 The RTL carries its own assertions, among them the R12 bound on the RLS
 update, which every run exercises.
 
+Every swap of the workload is judged tile by tile. Its commits alternate
+set A with its mirror image, which changes every decision of every tile, so
+each swap is seen landing on the same word in all sixteen tiles (81 with
+seed 1). A swap that lands on different words in different tiles fails the
+run. Only the words before the engine's first write reaches the tiles are
+checked against the model's decisions. The rest are checked against the
+bench's own arithmetic. Throughput, latency, aligned swaps and the power
+and IR figures all come from this one run (``test=workload,seed=1``).
+
+The tile has its own testbench, ``tb/eq_tile_tb.sv``, which is the tile's
+bench in sign-off. It checks ``ffe_y`` and ``dec_data`` on every edge
+against a cycle model of the tile built on the testbench's reference
+arithmetic. Its eight runs cover the bank loads on every reset edge, the
+clearing of the valid and swap lines by reset, the bank loads 0, 2 and 3
+edges after ``swap`` with the pins changed on every edge, and rounding
+points under steered sets. Its workload, the model's datapath case at full
+rate, gives the tile's power. The runs catch all 50 drawn mutants of the
+tile, among them the reset of ``ffe_a_swap`` that no output of the top can
+show, with 100% line and branch coverage (run s02).
+
 Own checks
 ----------
 
-``make checks`` runs the scan shift simulation through every chain at both
+``make checks`` runs the scan simulation through every chain at both
 levels, a four-state reset simulation of the RTL, flat timing across the
 hierarchy at SS and FF, the stage-balance report, the replication
-comparison with a clean rebuild and the layout metrics (SLVT share,
+comparison with a clean rebuild and with the committed record
+(``runs/replication.tsv``), and the layout metrics (SLVT share,
 utilization, clock insertion and skew, latency from the bench). Each check
-was seen to fail on a hand-made bad input; ``runs/c01_checks.rst`` lists
-them.
+was seen to fail on a hand-made bad input; ``runs/c01_checks.rst`` and
+``runs/c02_scan_capture.rst`` list them.
+
+The scan check at each level also runs four capture cycles, alternately
+with the resets released and asserted. Each loads a random state through
+the chains, pulses ``core_clk`` and then ``hclk`` once with ``scan_en`` low
+and ``test_mode`` high, unloads, and requires every flop to hold what the
+RTL holds after the same edges from the same state and inputs. Each capture
+sees a flop's D at one value only, so a D stuck at the expected value can
+pass, and some of the tiles' clock gates are seen in one state only (38 of
+the 112 tile gates at the top never closed and 5 never opened).
 
 Planted faults
 --------------
