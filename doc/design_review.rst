@@ -232,13 +232,18 @@ checks.
        by tile (``FIGURE aligned_swaps``).
      - bench ``workload``: 81 swaps aligned in all sixteen tiles (run s02)
    * - C5
-     - A coefficient bank that misses its reset load was listed as covered
-       by the gate-level runs from random starts, which had not been tried.
+     - The design's own hazards had no planted faults, and a bank that
+       misses its reset load was listed as covered by the gate-level runs
+       from random starts, which had not been tried.
      - medium
-     - The fault was planted and is now a listed fault of the tile; the
-       tile's testbench catches it.
-     - sign-off faults check at the tile (``bank_reset_load``); see
-       :doc:`verification`
+     - Four hazards are listed faults: a bank without its reset load (tile),
+       a swap that reaches tile 15 an edge late, a forgetting product that
+       wraps instead of saturating, and an engine write granted inside the
+       swap window (top). The bank fault was also planted in each check by
+       hand: both benches and the gate-level runs catch it, the four-state
+       reset check does not.
+     - sign-off faults check: tile 1 of 1, top 3 of 3 caught (run r01);
+       :doc:`verification`, Planted faults
    * - C6
      - Scan capture was not simulated, so a chain map or clock gate that
        breaks capture would pass.
