@@ -10,7 +10,10 @@ behaviour is in :doc:`specification` and its ports and registers in
 :doc:`interface`.
 
 ``make handoff`` builds everything the chip needs in ``build/handoff``.
-Figures on this page name their source. Those marked p03 or p04 come from
+Figures on this page name their source. The clean builds s01 and s02 and
+the release build r01 rebuilt this layout byte for byte (the same
+``6_final.def`` and ``6_final.v``), so figures of the layout hold for all of
+them. Those marked p03 or p04 come from
 the runs of that name in ``runs/`` on the top routed at commit f5bf28f with
 the tile of run t05. Figures marked "views" come from ``make handoff`` on
 the same layouts.
@@ -96,12 +99,12 @@ keep-out are left out.
 ======================== ======= ======== ======================
 drop                     budget  measured source
 ======================== ======= ======== ======================
-top's grid from bumps    2.5%    2.03%    p03 (sign-off ``ir``)
-inside a tile            0.5%    0.12%    t05 (sign-off ``ir``)
+top's grid from bumps    2.5%    2.10%    s02 (sign-off ``ir``)
+inside a tile            0.5%    0.126%   s02 (sign-off ``ir``)
 ======================== ======= ======== ======================
 
-The top's figure is at the bench's workload power of 96.3 mW (p04,
-``runs/signoff.csv``). The chip's package and its supply up to the bumps
+The top's figure is at the bench's workload power of 102.8 mW, with the RLS
+engine running (s02, ``runs/signoff.csv``). The chip's package and its supply up to the bumps
 are outside the 3%. Bumps placed elsewhere, or fewer of them, invalidate
 the figure, and the top's drop must then be analysed again with the chip's
 bump map as the sources.
