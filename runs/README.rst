@@ -209,3 +209,14 @@ run that decided something has a record beside this table.
      - 0
      - 7,984; tile 1,401
      - :doc:`s02_new_benches`
+   * - ci03
+     - 8626702
+     - both
+     - CI on a clean clone, 17.6 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci03_clean_clone`
