@@ -220,3 +220,14 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`ci03_clean_clone`
+   * - r01
+     - 8626702
+     - both
+     - release 1.0 from a clean checkout, SIGNOFF PASS and release PASS at both levels
+     - +23.8
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 7,984; tile 1,401
+     - :doc:`r01_release`
