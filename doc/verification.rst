@@ -145,6 +145,16 @@ gate-level runs, which would also need both netlists rebuilt.
 Known weaknesses
 ----------------
 
+* Mutant 110 of the top's draw (``rtl/rls_engine.sv`` line 631, the busy
+  term of the gain compensation's load of ``k``) survives. It loads
+  ``k[1]`` on an idle edge only on the edge after an inverse commit cancels
+  an update, and the hold after an inverse commit keeps a capture from
+  following that edge, so no output differs. This rests on reasoning and a
+  probe in the RTL over all twelve runs, not on a proof. Mutant 28 (lane 1
+  rounding the weight update as one sum) survived until ``rls_review`` read
+  tributary 1's weights right after the limit case's first full-scale
+  update, which meets a tie on an odd weight.
+
 * The four-state reset check cannot see a bank that misses its reset load.
   The bank clock gates' enables are unknown for the first edges after
   power-up, and a 0 to X edge on a gated clock loads the bank in four-state

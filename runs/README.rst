@@ -231,3 +231,14 @@ run that decided something has a record beside this table.
      - 0
      - 7,984; tile 1,401
      - :doc:`r01_release`
+   * - m02
+     - after v1.0
+     - blackthorn
+     - mutants of the top, survivor 28 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`m02_rls_mutants`

@@ -971,6 +971,9 @@ module blackthorn_tb;
     wait_captures(12);
     chk.constant_sample = '{24, -31, -32};
     wait_captures(2);
+
+    // row 1 just after the tie
+    for (int n = 3; n < 6; n++) snapshot_read(ADDR_WEIGHT + 4 * n);
     settle(RLS_SLOT);
     read_core_state();
     write_register(ADDR_CTRL, 0);
