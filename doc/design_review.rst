@@ -240,10 +240,11 @@ checks.
        a swap that reaches tile 15 an edge late, a forgetting product that
        wraps instead of saturating, and an engine write granted inside the
        swap window (top). The bank fault was also planted in each check by
-       hand: both benches and the gate-level runs catch it, the four-state
-       reset check does not.
+       hand: both benches and the gate-level runs catch it, and the
+       four-state reset check with a strict clock gate model, in which only
+       a known enable passes an edge, now does too (``make xcheck-fault``).
      - sign-off faults check: tile 1 of 1, top 3 of 3 caught (run r01);
-       :doc:`verification`, Planted faults
+       ``make xcheck-fault`` (run c03); :doc:`verification`, Planted faults
    * - C6
      - Scan capture was not simulated, so a chain map or clock gate that
        breaks capture would pass.

@@ -81,7 +81,18 @@ comparison with a clean rebuild and with the committed record
 (``runs/replication.tsv``), and the layout metrics (SLVT share,
 utilization, clock insertion and skew, latency from the bench). Each check
 was seen to fail on a hand-made bad input; ``runs/c01_checks.rst`` and
-``runs/c02_scan_capture.rst`` list them.
+``runs/c02_scan_capture.rst`` and ``runs/c03_xcheck_strict.rst`` list them.
+
+The four-state reset simulation runs twice, since an enable that is unknown
+at power-up may open a clock gate or not. The first run takes the design's
+model of the clock gate (``rtl/ICGx1_ASAP7_75t_R.sv``), in which an unknown
+enable passes a 0 to X edge that loads the registers behind the gate. The
+second takes a strict model (``tests/xcheck/ICGx1_ASAP7_75t_R_strict.sv``),
+in which only a known enable passes an edge, so a register becomes known
+only on an edge whose enable is known. ``make xcheck-fault`` plants the
+threshold bank without its reset load (``tests/faults/bank_reset_load.patch``)
+in a copy of the RTL and passes only when the strict run fails on it (run
+c03).
 
 The scan check at each level also runs four capture cycles, alternately
 with the resets released and asserted. Each loads a random state through
@@ -130,7 +141,9 @@ We also planted the bank fault by hand in each check that could see it:
 ====================================== ==================================================
 check                                  result with the bank fault
 ====================================== ==================================================
-four-state reset (``make xcheck``)     passes, so the fault is not seen
+four-state reset (``make xcheck``)     the run with the design's clock gate
+                                       model passes, the strict run fails
+                                       (``decisions unknown after reset``)
 top's bench                            11 of 12 runs fail, all but ``rls``
 tile's bench                           all 8 runs fail
 gate-level simulation of the tile      15 of 16 items fail over the two netlists, and
@@ -155,11 +168,13 @@ Known weaknesses
   tributary 1's weights right after the limit case's first full-scale
   update, which meets a tie on an odd weight.
 
-* The four-state reset check cannot see a bank that misses its reset load.
-  The bank clock gates' enables are unknown for the first edges after
-  power-up, and a 0 to X edge on a gated clock loads the bank in four-state
-  simulation, so the reset set arrives anyway. The two-state benches and the
-  gate-level runs do see it (see `Planted faults`_).
+* The four-state reset check with the design's clock gate model cannot see
+  a bank that misses its reset load: the bank clock gates' enables are
+  unknown for the first edges after power-up, and a 0 to X edge on a gated
+  clock loads the bank, so the reset set arrives anyway. The strict run
+  (only a known enable passes an edge) sees it, as do the two-state benches
+  and the gate-level runs (see `Planted faults`_). Neither model takes a
+  gate that opens on some unknown edges and not on others.
 * The deferral of an engine write by the swap window is exercised only in
   ``rls_review``. With the window left out of the engine's grant, the
   ``workload`` run still passes, although the engine writes there under

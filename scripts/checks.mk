@@ -26,10 +26,10 @@ CHECK_TILE_NETLIST ?= $(or $(call latest,$(CHECK_TILE_DIR)/3_place.v $(CHECK_TIL
 CHECK_TOP_STAGE ?= $(basename $(notdir $(call latest,$(CHECK_TOP_DIR)/[0-9]_*.odb)))
 CHECK_TOP_DB = $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb
 
-.PHONY: checks scancheck-tile scancheck-top xcheck flat balance replication metrics \
+.PHONY: checks scancheck-tile scancheck-top xcheck xcheck-fault flat balance replication metrics \
         check-top-netlist check-flat-SS check-flat-FF check-replication-final check-replication-rebuild
 
-checks: scancheck-tile scancheck-top xcheck flat balance metrics replication
+checks: scancheck-tile scancheck-top xcheck xcheck-fault flat balance metrics replication
 
 # netlist and estimated parasitics of the top's latest stage
 check-top-netlist:
@@ -71,9 +71,33 @@ XCHECK_FIRST := $(addprefix $(XCHECK_RTL)/,bt_pkg.sv eq_tile_pkg.sv ICGx1_ASAP7_
 XCHECK_FILES = $(XCHECK_FIRST) $(filter-out $(XCHECK_FIRST),$(sort $(wildcard $(XCHECK_RTL)/*.sv))) \
   tests/xcheck/blackthorn_xcheck_tb.sv
 
+# The check runs twice: with the design's model of the clock gate, where an
+# unknown enable passes a 0 to X edge that loads the registers behind it, and
+# with a strict model, where only a known enable passes an edge. Together they
+# take both outcomes of an unknown enable at power-up. xcheck-fault plants a
+# threshold bank that misses its reset load and needs the strict run to fail.
+XCHECK_STRICT_FILES = $(filter-out $(XCHECK_RTL)/ICGx1_ASAP7_75t_R.sv,$(XCHECK_FILES:$(XCHECK_RTL)/ICGx1_ASAP7_75t_R.sv=tests/xcheck/ICGx1_ASAP7_75t_R_strict.sv))
+
 xcheck:
 	python3 scripts/run_bench.py --name XCHECK --pass-line "XCHECK PASS" --top blackthorn_xcheck_tb \
 	  --work $(CHECKS_DIR)/xcheck --simulate "$(SIMULATE) $(TOOL_THREADS)" $(XCHECK_FILES)
+	python3 scripts/run_bench.py --name XCHECK-STRICT --pass-line "XCHECK PASS" --top blackthorn_xcheck_tb \
+	  --work $(CHECKS_DIR)/xcheck_strict --simulate "$(SIMULATE) $(TOOL_THREADS)" $(XCHECK_STRICT_FILES)
+
+xcheck-fault:
+	rm -rf $(CHECKS_DIR)/xcheck_fault
+	mkdir -p $(CHECKS_DIR)/xcheck_fault
+	cp -r rtl $(CHECKS_DIR)/xcheck_fault/rtl
+	patch -s -d $(CHECKS_DIR)/xcheck_fault -p1 < tests/faults/bank_reset_load.patch
+	@if $(MAKE) -s --no-print-directory xcheck CHECKS_DIR=$(CHECKS_DIR)/xcheck_fault \
+	    XCHECK_RTL=$(CHECKS_DIR)/xcheck_fault/rtl > $(CHECKS_DIR)/xcheck_fault/make.log 2>&1; then \
+	  echo "XCHECK-FAULT FAIL: the reset check passed a threshold bank without its reset load"; exit 1; \
+	elif grep -q "^XCHECK-STRICT FAIL" $(CHECKS_DIR)/xcheck_fault/make.log; then \
+	  echo "XCHECK-FAULT PASS: the strict reset check fails on a threshold bank without its reset load"; \
+	else \
+	  cat $(CHECKS_DIR)/xcheck_fault/make.log; \
+	  echo "XCHECK-FAULT FAIL: the faulted copy stopped before the strict reset check judged it"; exit 1; \
+	fi
 
 # Flat timing reads both levels as the sign-off runs wrote them. Until the
 # top has had one, its latest stage stands in with estimated parasitics and
