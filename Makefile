@@ -32,8 +32,10 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # Landing checks. The function checks of the two levels and the tile's
-# layout are independent, so make -j runs them side by side.
+# layout are independent, so make -j runs them side by side. The four-state
+# reset check and its planted fault take seconds and run first.
 ci: model
+	$(MAKE) xcheck xcheck-fault
 	$(MAKE) -j 3 ci-function-top ci-function-tile ci-layout-early
 
 ci-function-top:
