@@ -242,3 +242,14 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`m02_rls_mutants`
+   * - c03
+     - 4041be8
+     - blackthorn
+     - four-state reset with a strict clock gate model, bank fault caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c03_xcheck_strict`
