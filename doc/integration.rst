@@ -289,8 +289,8 @@ The constraints source the sign-off tool's ``sdc.tcl`` for
 the model. For timing across the block from the netlist, read
 ``blackthorn.v`` with the kit's Liberty, link ``blackthorn``, read
 ``blackthorn_CORNER.spef`` and then ``eq_tile_CORNER.spef`` with
-``-path u_tile_k`` for each of the 16 tiles. We loaded the hand-off of p03
-so at SS, and every driver had parasitics except 38 unconnected carry
+``-path u_tile_k`` for each of the 16 tiles. The hand-off of p03,
+loaded so at SS, gave parasitics to every driver except 38 unconnected carry
 outputs.
 
 ``make top-check-views`` compares the abstract with the floorplan's
@@ -348,8 +348,8 @@ shows. From the models the worst input setup at SS reads 48.2 ps better than
 sign-off and the outputs read up to 46.7 ps worse. Both come from the
 derates. The model's checks are not derated, while the block's input paths
 were, and the chip's 5% falls on each output's whole clock-to-output arc,
-tree included. With the derates held off the model's instance, a trial by
-hand, the outputs came within 12.1 ps of sign-off at SS (``fec_data``
+tree included. With the derates held off the model's instance, in a trial run
+outside the make targets, the outputs came within 12.1 ps of sign-off at SS (``fec_data``
 +87.9 ps) and FF (``fec_data`` hold +52.8 ps). At FF the inputs' hold reads
 up to 14.5 ps better or 6.6 ps worse than sign-off. When timing from the
 models, the chip should therefore keep 50 ps of setup at SS and 15 ps of
@@ -368,9 +368,9 @@ covers (+29.0 ps at FF, p04).
 Not checked
 -----------
 
-* The views are not compared with a committed copy (sign-off's ``rebuilt``
-  check is not applicable until they are committed), and the model timing
-  covers SS and FF only, not TT.
+* The model timing covers SS and FF only, not TT. (The abstract and the
+  three models are committed in ``views/``, and sign-off's ``rebuilt``
+  check holds each build's views equal to them.)
 * The abstract has no antenna values, so a chip net into the block can break
   an antenna rule that the chip's own check does not see.
 * No LVS or DRC was run on the abstract against the GDS. The GDS is the one

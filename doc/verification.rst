@@ -136,7 +136,7 @@ entry needs a build. Most of the check's time goes into building the bench,
 once for each fault and once for the clean copy. The check took 22 minutes
 at the tile on one core and 26 minutes at the top on three.
 
-We also planted the bank fault by hand in each check that could see it:
+The bank fault was also planted, outside the faults check, in each check that could see it:
 
 ====================================== ==================================================
 check                                  result with the bank fault

@@ -1,7 +1,7 @@
 c01: the project's own checks on bad inputs
 ===========================================
 
-Each own check was run once on a bad input made by hand outside the
+Each own check was run once on a bad input edited outside the
 repository, and failed as it should. The good builds of that moment (the
 routed tile, the top at repair) passed the scan, reset and replication
 checks.

@@ -57,7 +57,7 @@ top time     4.6 s                    20 s
 Bad inputs
 ----------
 
-Each trial used a netlist edited by hand outside the repository. The top's
+Each trial used a netlist edited outside the repository. The top's
 trial ran the script with the make target's arguments, because the target
 writes the top's netlist afresh from its database.
 

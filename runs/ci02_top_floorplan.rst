@@ -70,7 +70,7 @@ whole run                  about 18 min       22 min 55 s
 Bad inputs
 ----------
 
-We changed copies of the pins stage and ran the check on them. Turning
+The check ran on changed copies of the pins stage. Turning
 tile 5 to MX failed the tiles item, and moving tile 10 north by 40 um into
 the keep-out failed three items::
 
@@ -100,6 +100,6 @@ after replication in the full build. The top's supply pins lie on M1, M2,
 M6 and M8 as well as on M9. The check requires M9 and prints the others.
 
 The timing model of the placed tile is not compared with the routed one,
-and it serves only the CI top. We did not rerun ci01's commit under the
+and it serves only the CI top. ci01's commit was not run again under the
 same load, so the share of the run's growth that comes from the tile's
 coverage check and the share that comes from the load were not measured.

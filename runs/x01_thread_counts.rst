@@ -3,7 +3,7 @@ x01: thread counts at the top
 
 A scratch global route of the top once read 78 ps of clock skew on 6
 threads against 37 ps on 4, with other settings changed in the same run.
-We reran the stages behind placement on one input to tell the thread
+The stages behind placement ran again on one input to tell the thread
 count apart from the settings.
 
 Setup
@@ -65,13 +65,13 @@ The thread count changes nothing at these stages, and a fixed count
 repeats exactly. The 78 ps therefore came from another setting of the
 scratch run. The settings do move the skew: the estimates' extraction
 rules left out gave 44.6 ps after the global route, and all hooks left out
-187.8 ps with 28,000 more cells. None of our changes gave exactly 78 and
+187.8 ps with 28,000 more cells. None of these changes gave exactly 78 and
 37 ps. That run's settings were not recorded, and its 37 ps on 4 threads
 is not the committed flow's 25.6 ps either, so it differed from the
 committed flow at both counts. No setting needs to change. The flow's
 ``route_threads`` of 8 in ``flow/blackthorn/settings.tcl`` is read by no
 script; the make variable sets the router's count.
 
-Not run: the tree, repair and global route on 8 threads, since our runs
+Not run: the tree, repair and global route on 8 threads, since these runs
 were held to 6 threads, the detailed route on 6, the stages before the
 tree and after routing, and the tile's flow.
