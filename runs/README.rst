@@ -253,3 +253,14 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`c03_xcheck_strict`
+   * - r02
+     - 84ae258
+     - both
+     - clean rebuild after v1.0, SIGNOFF PASS and release PASS at both levels, same layout
+     - +23.8
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 7,984; tile 1,401
+     - :doc:`r02_head_rebuild`
