@@ -83,3 +83,18 @@ engine's first write are checked against the testbench's own arithmetic
 rather than the model's, the scan capture sees each flop's D at one value
 only, and two mutants in the RLS engine survive the top's testbench
 (``rtl/rls_engine.sv`` lines 553 and 631) within the sign-off bars.
+
+After release 1.0
+-----------------
+
+These commits follow the tag and leave the layout and the views unchanged:
+
+* ``rls_review`` reads tributary 1's weights right after the limit case's
+  first full-scale update and catches the lane-1 rounding mutant (run m02).
+  A clean rebuild of that commit gave the release layout byte for byte and
+  SIGNOFF PASS at both levels, also in the release runs; the top's mutants
+  read 30 of 30 and 19 of 20 (run r02).
+* The four-state reset check runs a second time with a strict clock gate
+  model, in which only a known enable passes an edge, and
+  ``make xcheck-fault`` shows that run failing on a threshold bank without
+  its reset load. CI runs both (run c03).
