@@ -33,3 +33,6 @@ on the change::
 The workload run is unchanged, so the recorded figures stand. The change
 came after the release run r01 and the tag ``v1.0``, and no whole sign-off
 has run on it yet.
+
+The clean rebuild r02 later ran the whole sign-off and the release runs on
+this commit (``runs/r02_head_rebuild.rst``).
