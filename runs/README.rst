@@ -264,3 +264,14 @@ run that decided something has a record beside this table.
      - 0
      - 7,984; tile 1,401
      - :doc:`r02_head_rebuild`
+   * - ci04
+     - de7f60e
+     - both
+     - CI on a clean clone with the four-state reset checks, 14.6 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci04_clean_clone`
