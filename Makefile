@@ -69,7 +69,9 @@ signoff: signoff-top
 signoff-tile: tile-all
 	signoff run signoff/eq_tile.toml --out build/signoff/eq_tile
 
-signoff-top: top-all signoff-tile
+# the top's configuration compares the committed abstract and timing models
+# with rebuilt ones, so the views are built and checked before it runs
+signoff-top: top-all top-check-views signoff-tile
 	signoff run signoff/blackthorn.toml --out build/signoff/blackthorn
 
 # views for chip integration: the merged GDS, the abstract, a timing model
