@@ -113,7 +113,7 @@ live on ``hclk``. "Core" registers are read through the snapshot handshake.
 =========== ============== ====== ========= ==================================================
 offset      name           access domain    fields
 =========== ============== ====== ========= ==================================================
-0x000       ID             RO     fabric    0x42540001
+0x000       ID             RO     fabric    0x42540002 (release 1.1; 0x42540001 in 1.0)
 0x004       CTRL           RW     fabric    [0] ENGINE_EN (configuration group), reset 0
 0x008       STATUS         RO     fabric    [0] COMMIT_PENDING, [1] CORE_IN_RESET
 0x00C       COMMIT         WO     fabric    [0] taps, [1] inverse, [2] thresholds,
@@ -127,7 +127,9 @@ offset      name           access domain    fields
 0x040       UPDATE_COUNT   RO     core      [15:0] updates landed since core reset
 0x044       SKIP_COUNT     RO     core      [15:0] updates skipped by the energy floor
 0x048       ENGINE_STATUS  RO     core      [0] busy, [1] hold after commit,
-                                            [2] slot request, [3] ENGINE_EN as committed
+                                            [2] slot request, [3] ENGINE_EN as committed,
+                                            [4] CLIPPED (release 1.1; reads 0 in 1.0),
+                                            reset 0
 0x04C       CORE_PERIOD    RO     core      [15:0] swap period as committed
 0x050-0x070 WEIGHT         RO     core      ``w[t][c]`` at 0x050 + 4 (3t + c), sign-extended
 0x080-0x0A0 SHADOW_INV     RO     core      shadow ``m[t][c]`` at 0x080 + 4 (3t + c),
@@ -181,7 +183,28 @@ with no commit pending                       it leaves reset
 fabric reset with a commit pending           the request is withdrawn unless the core has taken
                                              it; either the whole commit lands or none of it
 access in the first cycle after a reset      taken normally
+engine write that clips lands                CLIPPED is set on the landing edge; snapshots on
+                                             later edges read 1 until an inverse commit or a
+                                             core reset clears it
+clipping write and a commit on one edge      the write is discarded and doesn't set CLIPPED; an
+                                             inverse commit clears it, any other commit leaves
+                                             it as it was
+inverse commit lands while CLIPPED is set    CLIPPED is cleared on the landing edge; snapshots on
+                                             later edges read 0 until a later write clips
+snapshot of ENGINE_STATUS as CLIPPED changes the snapshot holds the flag as it was before that
+                                             edge; a later snapshot holds the new value
+core reset while CLIPPED is set              CLIPPED is 0 while the core is in reset; the first
+                                             snapshot after the reset reads 0
+discarded engine write or skipped update     doesn't set CLIPPED
 ============================================ =======================================================
+
+CLIPPED (release 1.1) is a sticky flag. It is set when ``sat12`` changes at
+least one ``m[t][c]`` of a landed engine write, and stays set until a
+commit that selects the inverse lands or the core is reset. It shows that
+the channel needs more positive gain than the tiles can apply. A
+coefficient of -2048 is never flagged, because ``sat12`` can't change it,
+so firmware that must see the negative end still reads SHADOW_INV for
+0xFFFFF800 (see :doc:`specification`, "Clipped inverse").
 
 The order of a commit against a swap strobe is fixed by the swap window: a
 commit that lands on edge ``E - 1`` or earlier is used from the swap at
@@ -197,3 +220,8 @@ Software sequence
    the next swap.
 #. To bring up the engine on a far channel, commit a first estimate of the
    inverse with CTRL.ENGINE_EN set and RLS_INIT chosen for the signal level.
+#. In release 1.1, poll ENGINE_STATUS.CLIPPED. Once it is set, the inverse
+   has hit the coefficient range. Clearing it takes an inverse commit, which
+   restarts the tracking from the committed inverse and holds captures
+   until the next swap, so SWAP_PERIOD must be nonzero for the engine to run
+   again.

@@ -331,6 +331,46 @@ not grow while the light is lost.
    becomes ``wn``, ``S`` becomes the rotated ``Sf`` and ``UPDATE_COUNT``
    increments. If the write is discarded, neither changes.
 
+Clipped inverse (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The inverse clips when ``sat12`` changes at least one of the nine
+``m[t][c]`` of a write, that is when ``rne(wn[t][c], 4)`` lies outside
+-2048 to 2047. With ``wn`` a saturated 16-bit value this happens only at
+the top of the range: ``rne(wn, 4) = 2048`` for ``wn`` from 32,760 to
+32,767, and ``m`` is then 2047. The bottom of the range, ``wn = -32768``,
+gives ``m = -2048`` without ``sat12`` changing it, so it does not count as
+clipping.
+
+Release 1.1 adds a sticky flag, ``CLIPPED`` (``ENGINE_STATUS[4]``), in the
+core domain:
+
+* It is set on the edge on which an engine write lands, if that write's
+  inverse clips. A write that is discarded (by a commit on the same edge,
+  or by an inverse commit that cancels its update) and a skipped update
+  never set it. A write deferred by a swap window sets it on the edge on
+  which it lands.
+* Once set it stays set through later landed writes that do not clip.
+* It is cleared on the edge on which a commit that selects the inverse
+  lands, and by core reset: it is 0 while the synchronized core reset is
+  asserted and on the first edge at which the core acts out of reset.
+* Only an inverse commit and core reset clear it. A landed engine write
+  and a commit can't meet on one edge, because any commit discards the
+  write on its edge (above). If that commit selects the inverse the flag is
+  cleared. If it does not, the flag keeps its value.
+* A snapshot of ``ENGINE_STATUS`` captures the flag as it was before its
+  edge, like every core register: a snapshot on the edge on which the flag
+  changes reads the old value, and one on any later edge the new value.
+
+The flag is kept by a fabric reset alone. It is one scan flop of the core
+domain, cleared synchronously like the rest of the core. Firmware that
+wants to see whether a fix helped must commit the inverse to clear the
+flag, which restarts the tracking from that inverse and ``RLS_INIT`` and
+holds captures until the next swap (see "Commits and the engine").
+
+Release 1.0 has no flag: ``ENGINE_STATUS[4]`` reads 0. ``ID`` reads
+``0x42540001`` in release 1.0 and ``0x42540002`` in release 1.1.
+
 Cycle schedule
 ~~~~~~~~~~~~~~
 
