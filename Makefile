@@ -16,6 +16,8 @@ include tools/top.mk
 include flow/eq_tile.mk
 include flow/blackthorn.mk
 include scripts/checks.mk
+include eco/eco.mk
+include flow/blackthorn_eco.mk
 
 PYTHON ?= python3
 HANDOFF := build/handoff
