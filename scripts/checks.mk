@@ -102,11 +102,12 @@ xcheck-fault:
 # Flat timing reads both levels as the sign-off runs wrote them. Until the
 # top has had one, its latest stage stands in with estimated parasitics and
 # ideal clocks, which the verdicts refuse.
+CHECK_TOP_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)/blackthorn
 FLAT_TILE_NETLIST ?= $(CHECK_SIGNOFF_DIR)/eq_tile/layout/final.v
-FLAT_TOP_NETLIST ?= $(CHECK_SIGNOFF_DIR)/blackthorn/layout/final.v
+FLAT_TOP_NETLIST ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
 flat_mode = $(if $(call latest,$(FLAT_TOP_NETLIST)),routed,placed)
 flat_top_netlist = $(if $(filter routed,$(flat_mode)),$(FLAT_TOP_NETLIST),$(CHECKS_DIR)/top/netlist.v)
-flat_top_spef = $(if $(filter routed,$(flat_mode)),$(CHECK_SIGNOFF_DIR)/blackthorn/parasitics/$(1).spef,$(CHECKS_DIR)/top/estimated.spef)
+flat_top_spef = $(if $(filter routed,$(flat_mode)),$(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef,$(CHECKS_DIR)/top/estimated.spef)
 
 check-flat-SS check-flat-FF: check-flat-%: check-top-netlist
 	@mkdir -p $(CHECKS_DIR)/flat
@@ -195,7 +196,32 @@ metrics:
 	  $(CHECK_LAYOUT) scripts/layout_metrics.tcl > $(CHECKS_DIR)/metrics/blackthorn.log 2>&1 \
 	  || { tail -3 $(CHECKS_DIR)/metrics/blackthorn.log; rm -f $(CHECKS_DIR)/metrics/blackthorn.txt; }
 	python3 scripts/check_metrics.py --layout $(CHECKS_DIR)/metrics/eq_tile.txt $(CHECKS_DIR)/metrics/blackthorn.txt \
-	  --signoff $(CHECK_SIGNOFF_DIR)/eq_tile/report.json $(CHECK_SIGNOFF_DIR)/blackthorn/report.json \
+	  --signoff $(CHECK_SIGNOFF_DIR)/eq_tile/report.json $(CHECK_TOP_SIGNOFF)/report.json \
 	  --out $(CHECKS_DIR)/metrics.txt
+
+# The own checks of an ECO's top: scan shift and capture against the
+# patched RTL, its four-state reset, flat timing, stage balance, the
+# metrics and the replication rules, all on the ECO's final database and
+# its sign-off run. The ECO places no copies, so the copies measured again
+# on its database must equal the committed record.
+ECO_CHECK_VARS = CHECKS_DIR=build/checks_$(ECO) CHECK_TOP_DIR=$(ECO_BUILD) CHECK_TOP_STAGE=6_final \
+  CHECK_TOP_SIGNOFF=$(CHECK_SIGNOFF_DIR)/blackthorn_$(ECO) XCHECK_RTL=$(ECO_SRC)/rtl \
+  CHECK_TOP_REGISTERS=$(ECO_BUILD)/synth/synth_registers.tsv CHECK_TOP_COPIES=$(TOP_DIR)/reports/replication.tsv
+
+.PHONY: checks-eco
+checks-eco:
+	$(MAKE) --no-print-directory scancheck-top xcheck flat balance metrics check-replication-final \
+	  check-replication-record $(ECO_CHECK_VARS)
+
+# the copies of the latest stage, measured again for each row of the record
+.PHONY: check-replication-record
+check-replication-record:
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_TOP_ENV) TOP_STAGE=$(CHECK_TOP_STAGE) REPLICATION_RECORD=runs/replication.tsv \
+	  REPLICATION_OUT=$(CHECKS_DIR)/replication_record.tsv $(CHECK_LAYOUT) scripts/replication_record.tcl \
+	  > $(CHECKS_DIR)/replication_record.log 2>&1 \
+	  || { grep "^replication record" $(CHECKS_DIR)/replication_record.log; tail -3 $(CHECKS_DIR)/replication_record.log; \
+	       echo "REPLICATION FAIL: the copies of $(CHECK_TOP_STAGE) were not measured"; exit 1; }
+	python3 scripts/compare_replication.py runs/replication.tsv $(CHECKS_DIR)/replication_record.tsv
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -175,3 +175,33 @@ reason = "snapshot word, held while the snapshot acknowledge is high and copied 
 [[fault]]
 patch = "tests/faults/eco1/clipped_not_cleared.patch"
 fails = "bench"
+
+# The ECO against the routed top of release 1.0
+[frozen]
+start = "build/blackthorn/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# Bounds predicted from the patch before the layout ECO ran: one register,
+# the nine-way clip detect (about 45 gates if none of the saturation logic
+# of the write data can be shared, under 10 if it can), one input of the
+# snapshot multiplexer and two bits of the ID in the read multiplexer, a
+# few buffers from the repair, and the fill that makes room for them.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 80
+
+[[goal]]
+figure = "cells_removed"
+max = 60
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
