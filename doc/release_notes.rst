@@ -6,9 +6,8 @@ DSP as a hard block on ASAP7: sixteen hardened ``eq_tile`` instances under
 the control top ``blackthorn``, 378.54 x 189.27 um, with the core clock at
 1.125 GHz (constrained at 0.888 ns) and the AHB-Lite register file on a
 500 MHz fabric clock. It was built and signed off from a clean checkout of
-commit 8626702 in run r01 (``runs/r01_release.rst``). The tag ``v1.0`` is on
-a later commit that adds only documents and the records of that run, so the
-tag builds the same design.
+commit 8626702 in run r01 (``runs/r01_release.rst``), which names the
+release. Commit 3c3a410 adds only documents and the records of that run.
 
 Figures
 -------
@@ -87,7 +86,7 @@ only, and two mutants in the RLS engine survive the top's testbench
 After release 1.0
 -----------------
 
-These commits follow the tag and leave the layout and the views unchanged:
+These commits follow release 1.0 and leave the layout and the views unchanged:
 
 * ``rls_review`` reads tributary 1's weights right after the limit case's
   first full-scale update and catches the lane-1 rounding mutant (run m02).

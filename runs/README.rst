@@ -232,7 +232,7 @@ run that decided something has a record beside this table.
      - 7,984; tile 1,401
      - :doc:`r01_release`
    * - m02
-     - after v1.0
+     - after 1.0
      - blackthorn
      - mutants of the top, survivor 28 caught
      - -
@@ -256,7 +256,7 @@ run that decided something has a record beside this table.
    * - r02
      - 84ae258
      - both
-     - clean rebuild after v1.0, SIGNOFF PASS and release PASS at both levels, same layout
+     - clean rebuild after 1.0, SIGNOFF PASS and release PASS at both levels, same layout
      - +23.8
      - 0
      - +9.4 (FF)
@@ -275,3 +275,14 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`ci04_clean_clone`
+   * - s03
+     - b11f325
+     - both
+     - ``make signoff`` alone from a fresh clone, SIGNOFF PASS at both levels, release 1.0's layout (hashes)
+     - +23.8
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 7,984; tile 1,401
+     - :doc:`s03_signoff_alone`

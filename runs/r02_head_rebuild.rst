@@ -1,7 +1,8 @@
 r02: clean rebuild of the commit after release 1.0
 ==================================================
 
-Commit 84ae258, the first after the tag ``v1.0``, changes only the top's
+Commit 84ae258, the first after release 1.0 (commit 8626702 and its
+records in 3c3a410), changes only the top's
 testbench (``rls_review``, run m02). It was cloned afresh with ``build/`` a
 new empty link and built at the make files' thread counts: ``make``, then
 ``make signoff``, then ``signoff run --release`` for the tile and then for
