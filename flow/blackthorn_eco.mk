@@ -30,3 +30,93 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/1_synth.stamp
 	  > $(ECO_LOGS)/1_synth.log 2>&1 || { tail -20 $(ECO_LOGS)/1_synth.log; false; }
 	cp $(ECO_BUILD)/synth/synth.v $@
 	@cat $(ECO_BUILD)/synth/reports/synth_results.txt
+
+# Layout ECO on the release's routed top. The change list is applied to its
+# final database, and each stage reads the database before it and writes
+# its own into $(ECO_BUILD). The start is hashed, not remade, so that the
+# release's folders are only read.
+ECO_START := $(ECO_START_DIR)/6_final.odb
+ECO_CHANGES ?= $(ECO_BUILD)/eco_changes.json
+ECO_COMMON := $(TOP_COMMON) flow/blackthorn/regions.tcl flow/blackthorn/reports.tcl flow/blackthorn_eco/common.tcl \
+  $(wildcard $(LAYOUT_HOOKS)/eco_*.tcl)
+ECO_ENV := TOP_BUILD=$(ECO_BUILD) TOP_THREADS=$(TOOL_THREADS) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
+  TOP_HOOKS=$(LAYOUT_HOOKS) ECO_START=$(ECO_START) ECO_CHANGES=$(ECO_CHANGES) ECO_NAME=$(ECO)
+ECO_ROUTE_ENV := $(subst TOP_THREADS=$(TOOL_THREADS),TOP_THREADS=$(TOP_ROUTE_THREADS),$(ECO_ENV))
+ECO_VIEWS := $(ECO_BUILD)/views
+
+.PHONY: eco-all eco-netlist eco-place eco-clock-scan eco-repair eco-route eco-final eco-reports eco-gds eco-views
+
+eco-all: eco-gds eco-reports eco-views
+eco-netlist: $(ECO_BUILD)/7_1_eco_netlist.odb
+eco-place: $(ECO_BUILD)/7_2_eco_place.odb
+eco-clock-scan: $(ECO_BUILD)/7_3_eco_clock_scan.odb
+eco-repair: $(ECO_BUILD)/7_4_eco_repair.odb
+eco-route: $(ECO_BUILD)/7_5_eco_route.odb
+eco-final: $(ECO_BUILD)/6_final.odb
+eco-reports: $(foreach corner,$(TOP_CORNERS),$(ECO_STAMPS)/report_$(corner).done)
+eco-gds: $(ECO_BUILD)/6_final.gds
+eco-views: $(ECO_STAMPS)/views.done
+
+# layout stages: the stage's name, its script, the stage before it, and
+# for the route its environment and command
+define eco_stage
+$(ECO_STAMPS)/$(1).stamp: eco-stamps $(if $(3),$(ECO_BUILD)/$(3).odb)
+	@scripts/stamp.sh $$@ $(if $(3),$(ECO_BUILD)/$(3).odb,$(ECO_START)) $(ECO_CHANGES) $(ECO_COMMON) $(TOP_SDC) \
+	  $(TOP_TILE_LIBS) flow/blackthorn_eco/$(2).tcl -- $(or $(5),$(LAYOUT))
+
+$(ECO_BUILD)/$(1).odb: $(ECO_STAMPS)/$(1).stamp
+	$(or $(4),$(ECO_ENV)) $(or $(5),$(LAYOUT)) flow/blackthorn_eco/$(2).tcl \
+	  > $(ECO_LOGS)/$(1).log 2>&1 || { tail -20 $(ECO_LOGS)/$(1).log; false; }
+	@test -f $(ECO_BUILD)/$(1).def
+	@grep -h -e "^eco:" -e "^timing:" -e "^chain" -e "^clock" $(ECO_LOGS)/$(1).log || true
+endef
+$(eval $(call eco_stage,7_1_eco_netlist,netlist,))
+$(eval $(call eco_stage,7_2_eco_place,place,7_1_eco_netlist))
+$(eval $(call eco_stage,7_3_eco_clock_scan,clock_scan,7_2_eco_place))
+$(eval $(call eco_stage,7_4_eco_repair,repair,7_3_eco_clock_scan))
+$(eval $(call eco_stage,7_5_eco_route,route,7_4_eco_repair,$(ECO_ROUTE_ENV),$(LAYOUT_ROUTE)))
+$(eval $(call eco_stage,7_6_eco_fill,fill,7_5_eco_route))
+$(eval $(call eco_stage,6_final,final,7_6_eco_fill))
+
+# timing, clock tree and parasitics at each sign-off corner, one session
+# each, by the release's own report
+$(ECO_STAMPS)/report.stamp: eco-stamps $(ECO_BUILD)/6_final.odb
+	@scripts/stamp.sh $@ $(ECO_BUILD)/6_final.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS) flow/blackthorn/final_report.tcl \
+	  flow/blackthorn/regions.tcl flow/blackthorn/reports.tcl -- $(LAYOUT)
+
+$(ECO_STAMPS)/report_%.done: $(ECO_STAMPS)/report.stamp
+	@rm -f $@
+	$(ECO_ENV) TOP_CORNER=$* $(LAYOUT) flow/blackthorn/final_report.tcl \
+	  > $(ECO_LOGS)/6_report_$*.log 2>&1 || { tail -20 $(ECO_LOGS)/6_report_$*.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/6_final_$*.slack.txt $(ECO_BUILD)/reports/6_final_$*.clock.txt | tee $@
+
+# GDS as the release's, from the ECO's final DEF
+$(ECO_BUILD)/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_KIT_LEFS) $(abspath $(TOP_TILE_LEF)),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(ECO_STAMPS)/gds.stamp: eco-stamps $(ECO_BUILD)/6_final.odb
+	@scripts/stamp.sh $@ $(ECO_BUILD)/6_final.def $(TOP_PLATFORM)/KLayout/asap7.lyt $(TOP_CELL_GDS) $(TOP_TILE_LEF) \
+	  $(TOP_TILE_GDS) flow/blackthorn/gds_merge.py -- $(TOP_MERGE)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_STAMPS)/gds.stamp $(ECO_BUILD)/klayout.lyt
+	$(TOP_MERGE) -rd design_name=blackthorn -rd in_def=$(ECO_BUILD)/6_final.def \
+	  -rd cell_files="$(TOP_CELL_GDS)" -rd block_files="$(TOP_TILE_GDS)" -rd tech_file=$(ECO_BUILD)/klayout.lyt \
+	  -rd out_file=$@ > $(ECO_LOGS)/6_gds.log 2>&1 || { tail -20 $(ECO_LOGS)/6_gds.log; rm -f $@; false; }
+	@grep -E "ERROR|INFO" $(ECO_LOGS)/6_gds.log
+
+# the abstract and a timing model for each corner, each in a session of
+# its own, by the release's scripts
+$(ECO_STAMPS)/views.stamp: eco-stamps $(ECO_BUILD)/6_final.odb eco-reports
+	@scripts/stamp.sh $@ $(ECO_BUILD)/6_final.odb $(foreach corner,$(TOP_CORNERS),$(ECO_BUILD)/6_final_$(corner).spef) \
+	  flow/blackthorn/views.tcl flow/blackthorn/views_abstract.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LEF) \
+	  $(TOP_TILE_LIBS) -- $(LAYOUT)
+
+$(ECO_STAMPS)/views.done: $(ECO_STAMPS)/views.stamp
+	@rm -f $@
+	$(ECO_ENV) $(LAYOUT) flow/blackthorn/views_abstract.tcl \
+	  > $(ECO_LOGS)/views_abstract.log 2>&1 || { tail -20 $(ECO_LOGS)/views_abstract.log; exit 1; }
+	for corner in $(TOP_CORNERS); do \
+	  $(ECO_ENV) TOP_CORNER=$$corner $(LAYOUT) flow/blackthorn/views.tcl \
+	    > $(ECO_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(ECO_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(ECO_VIEWS) | tee $@
