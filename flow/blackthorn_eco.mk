@@ -120,3 +120,52 @@ $(ECO_STAMPS)/views.done: $(ECO_STAMPS)/views.stamp
 	    > $(ECO_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(ECO_LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	@ls $(ECO_VIEWS) | tee $@
+
+# Netlist comparison: the registers and ports the patch changes, and the
+# gates to bring into the routed netlist, in $(ECO_BUILD)/eco_changes.json.
+# The cell functions come from the kit's Liberty files that flow/asap7.tcl
+# names. tests/cases/eco_compare/$(ECO)_expected.json, where it exists,
+# lists the registers and ports the change must touch.
+ECO_LIBERTY = $(shell echo 'source flow/asap7.tcl; puts [asap7_libs TT]' | FLOW_HOME=$(FLOW_HOME) tclsh)
+ECO_COMPARE = $(PYTHON) scripts/eco_compare.py --liberty $(ECO_LIBERTY)
+ECO_CASES := tests/cases/eco_compare
+ECO_EXPECT := $(wildcard $(ECO_CASES)/$(ECO)_expected.json)
+
+.PHONY: eco-compare eco-compare-test
+
+eco-compare: $(ECO_BUILD)/eco_changes.json
+
+$(ECO_BUILD)/eco_changes.json: scripts/eco_compare.py $(ECO_BUILD)/1_synth.v $(ECO_START_DIR)/6_final.v \
+  $(ECO_START_DIR)/reports/replication.tsv $(TOP_TILE_VIEWS)/eq_tile_TT.lib $(ECO_EXPECT) | eco-stamps
+	$(ECO_COMPARE) $(TOP_TILE_VIEWS)/eq_tile_TT.lib --patched $(ECO_BUILD)/1_synth.v \
+	  --final $(ECO_START_DIR)/6_final.v --replication $(ECO_START_DIR)/reports/replication.tsv \
+	  --eco $(ECO) $(addprefix --expect ,$(ECO_EXPECT)) --out $@ \
+	  > $(ECO_LOGS)/eco_compare.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_compare.log; rm -f $@; false; }
+	@sed -n '/^changed registers/,/^wrote/p' $(ECO_LOGS)/eco_compare.log
+
+# The comparison on small cases: an equivalent netlist gives no change, one
+# with a gate's function changed and a register added gives exactly those,
+# and must not pass as no change. Then the release's own synthesis against
+# its routed netlist, which must give no change either.
+eco-compare-test: | eco-stamps
+	@mkdir -p $(ECO_BUILD)/compare_test
+	for name in same change; do \
+	  $(ECO_COMPARE) --top eco_case --patched $(ECO_CASES)/patched_$$name.v --final $(ECO_CASES)/routed.v \
+	    --replication $(ECO_CASES)/replication.tsv --eco eco_test --expect $(ECO_CASES)/expect_$$name.json \
+	    --out $(ECO_BUILD)/compare_test/$$name.json > $(ECO_BUILD)/compare_test/$$name.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/compare_test/$$name.log; exit 1; }; \
+	done
+	if $(ECO_COMPARE) --top eco_case --patched $(ECO_CASES)/patched_change.v --final $(ECO_CASES)/routed.v \
+	    --replication $(ECO_CASES)/replication.tsv --eco eco_test --expect $(ECO_CASES)/expect_same.json \
+	    --out $(ECO_BUILD)/compare_test/missed.json > $(ECO_BUILD)/compare_test/missed.log 2>&1; then \
+	  echo "eco-compare-test: the changed case passed as unchanged"; exit 1; \
+	fi
+	@echo "eco-compare-test: the changed case fails against no change, as it must"
+	$(ECO_COMPARE) $(TOP_TILE_VIEWS)/eq_tile_TT.lib --patched $(TOP_DIR)/1_synth.v --final $(TOP_DIR)/6_final.v \
+	  --replication $(TOP_DIR)/reports/replication.tsv --expect $(ECO_CASES)/expect_same.json \
+	  --out $(ECO_BUILD)/compare_test/release.json > $(ECO_BUILD)/compare_test/release.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/compare_test/release.log; exit 1; }
+	@for name in same change release; do \
+	  echo "$$name:" $$(grep -e '^changed registers' -e '^added registers' -e '^changed output ports' \
+	    $(ECO_BUILD)/compare_test/$$name.log | tr '\n' ' '); \
+	done
