@@ -42,7 +42,6 @@ ECO_COMMON := $(TOP_COMMON) flow/blackthorn/regions.tcl flow/blackthorn/reports.
 ECO_ENV := TOP_BUILD=$(ECO_BUILD) TOP_THREADS=$(TOOL_THREADS) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
   TOP_HOOKS=$(LAYOUT_HOOKS) ECO_START=$(ECO_START) ECO_CHANGES=$(ECO_CHANGES) ECO_NAME=$(ECO)
 ECO_ROUTE_ENV := $(subst TOP_THREADS=$(TOOL_THREADS),TOP_THREADS=$(TOP_ROUTE_THREADS),$(ECO_ENV))
-ECO_VIEWS := $(ECO_BUILD)/views
 
 .PHONY: eco-all eco-netlist eco-place eco-clock-scan eco-repair eco-route eco-final eco-reports eco-gds eco-views
 
@@ -119,7 +118,7 @@ $(ECO_STAMPS)/views.done: $(ECO_STAMPS)/views.stamp
 	  $(ECO_ENV) TOP_CORNER=$$corner $(LAYOUT) flow/blackthorn/views.tcl \
 	    > $(ECO_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(ECO_LOGS)/views_$$corner.log; exit 1; }; \
 	done
-	@ls $(ECO_VIEWS) | tee $@
+	@ls $(ECO_BUILD)/views | tee $@
 
 # Netlist comparison: the registers and ports the patch changes, and the
 # gates to bring into the routed netlist, in $(ECO_BUILD)/eco_changes.json.

@@ -91,7 +91,7 @@ proc json_value {text index} {
       }
     }
     default {
-      if {![regexp -start $index {\A(-?[0-9.eE+-]+|true|false|null)} [string range $text $index end] word]} {
+      if {![regexp {\A(-?[0-9.eE+-]+|true|false|null)} [string range $text $index end] word]} {
         error "changes: unexpected '$char' at character $index"
       }
       return [list $word [expr {$index + [string length $word]}]]

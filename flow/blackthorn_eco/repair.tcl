@@ -41,10 +41,13 @@ foreach net [$block getNets] {
   }
 }
 
+# The new paths are repaired to the routed repair's margin, so that none
+# of them becomes the top's worst once routed. The new cells keep their
+# logic and names, which the later stages look up.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+repair_timing -setup -setup_margin $route_setup_margin -skip_cell_moves -skip_remap
 set_dont_use [concat $top_dont_use $hold_dont_use]
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 unset_dont_use $hold_dont_use

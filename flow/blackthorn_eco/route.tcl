@@ -33,6 +33,7 @@ global_route -end_incremental -congestion_report_file [report_file 7_5_eco_route
 lassign [split $route_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc [report_file 7_5_eco_route.drc.rpt] -verbose 1
+set violations [detailed_route_num_drvs]
 
 set lines {}
 set rerouted 0
@@ -45,7 +46,7 @@ foreach net [$block getNets] {
   incr rerouted
 }
 write_lines 7_5_eco_route.nets.txt $lines
-puts "eco: [llength $nets] nets routed, $rerouted nets with new wires"
+puts "eco: [llength $nets] nets routed, $rerouted nets with new wires, $violations violations"
 
 eco_parasitics 7_5_eco_route 1
 read_constraints
