@@ -59,7 +59,7 @@ eco-views: $(ECO_STAMPS)/views.done
 # layout stages: the stage's name, its script, the stage before it, and
 # for the route its environment and command
 define eco_stage
-$(ECO_STAMPS)/$(1).stamp: eco-stamps $(if $(3),$(ECO_BUILD)/$(3).odb)
+$(ECO_STAMPS)/$(1).stamp: eco-stamps $(if $(3),$(ECO_BUILD)/$(3).odb,$(ECO_CHANGES))
 	@scripts/stamp.sh $$@ $(if $(3),$(ECO_BUILD)/$(3).odb,$(ECO_START)) $(ECO_CHANGES) $(ECO_COMMON) $(TOP_SDC) \
 	  $(TOP_TILE_LIBS) flow/blackthorn_eco/$(2).tcl -- $(or $(5),$(LAYOUT))
 
