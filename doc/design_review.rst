@@ -280,3 +280,76 @@ checks.
      - None in the block: :doc:`integration` tells the chip to cut that
        hold check and keep the reset's minimum length.
      - model timing against the port budgets (``make top-views-timing``)
+
+Release 1.1 review
+------------------
+
+The CLIPPED flag of release 1.1 was reviewed as a change. Its findings keep
+that review's numbers, R1 to R5, which are not those of the first review.
+Each outcome below is in :doc:`specification` ("Clipped inverse") and
+:doc:`interface`. Tests of the model are in ``ClippedTest`` of
+``model/test_model.py``, as patched by ``eco/eco1/model.patch``, and bench
+steps are those of ``rls_review`` in the ECO's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The flag is one-sided. A weight held at -32768 gives ``m = -2048``,
+       which ``sat12`` does not change, so a channel that needs more
+       negative gain than the tiles can apply is never flagged, while the
+       mirror case at +2047 is.
+     - low
+     - None in the design: the one-sided definition was asked for and is
+       kept. The specification states it, and the interface tells firmware
+       to read SHADOW_INV for -2048.
+     - bench ``rls_review`` (three writes hold ``w[0][0]`` at -32768 with
+       CLIPPED 0, the mirror at 32767 sets it); model
+       ``test_negative_end_is_not_clipping``: pass
+   * - R2
+     - A clipping write that meets a commit on one edge had no stated
+       effect on the flag.
+     - medium
+     - Any commit discards the engine write on its edge, so the write
+       never sets the flag. An inverse commit there clears it, and any
+       other commit leaves it as it was.
+     - bench ``rls_review`` (taps-only and inverse commits swept across
+       clipping writes; a taps-only commit discarded one with CLIPPED set
+       and one with it clear, and the flag kept its value); model
+       ``test_commit_on_the_write_edge``: pass
+   * - R3
+     - An inverse commit with SWAP_PERIOD at 0 clears the flag and starts a
+       hold that never ends, so the flag stays 0 while nothing is tracked.
+     - low
+     - None in the design: clearing by an inverse commit is kept, and the
+       interface's software sequence says that SWAP_PERIOD must be nonzero
+       for the engine to run again.
+     - bench ``rls_review`` (CLIPPED 0, hold set and UPDATE_COUNT frozen for
+       three slots; the first write after swaps restart sets it); model
+       ``test_inverse_commit_with_swaps_stopped``: pass
+   * - R4
+     - ID and the flag were not read in the first cycle after ``hresetn``,
+       where a flag kept in the fabric would be lost.
+     - medium
+     - The flag is a core flop cleared only by core reset and inverse
+       commits. ID reads 0x42540002 from the first transfer.
+     - bench ``rls_review`` (after a fabric reset alone, ID 0x42540002 and
+       CLIPPED 1 in the first cycle; after a core reset, CLIPPED 0 in the
+       first snapshot the fabric takes): pass
+   * - R5
+     - After an inverse commit the flag could come back without a new
+       update, from the state that the commit replaced.
+     - medium
+     - The flag is cleared on the commit's landing edge and set only on the
+       edge on which a landed write clips, so it comes back only with an
+       UPDATE_COUNT increment.
+     - bench ``rls_review`` (CLIPPED 0 through a landed write at 32759,
+       then 1 only with the next UPDATE_COUNT); model
+       ``test_limit_write_that_does_not_clip`` and
+       ``test_cleared_by_an_inverse_commit``: pass

@@ -184,3 +184,78 @@ Known weaknesses
 * The bench treats the engine as idle from 63 edges after a capture, where
   the specification gives 64 cycles as a bound; its own stimulus drives a
   word invalid rather than rely on the earlier edge.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the sticky CLIPPED flag (``ENGINE_STATUS[4]``) and reads
+0x42540002 from ID. It is made as an ECO, so the release's model and
+testbench stay as they are and the change is kept in patches.
+``make eco-src`` applies ``eco/eco1/rtl.patch``, ``model.patch`` and
+``tb.patch`` to a copy in ``build/eco1/src``, which
+``signoff/blackthorn_eco1.toml`` reads. The model's unit tests run there
+with ``python3 -m unittest discover model``.
+
+The model's engine carries the flag. A landed write whose inverse ``sat12``
+changed sets it, and an inverse commit and core reset (``Core.reset``)
+clear it. ``ClippedTest`` checks the limit (``wn`` = 32760 clips and 32759
+doesn't), a write deferred by the swap window setting it where it lands,
+the flag held through writes that don't clip, both ways of clearing it,
+skipped updates and discarded writes that never set it, a commit on the
+edge of a clipping write, the hold with swaps stopped and the negative end.
+
+In the bench, ``rls_update`` of the reference also tells whether an update
+clips, and every account of the core state carries the flag, so every read
+of ENGINE_STATUS in every run is judged. The ``rls`` run reads it after
+each model case and ``workload`` at its end. The register case comes from
+``tests/cases/eco1/regs.hex``, which differs from 1.0's only in its two ID
+reads. It is written by the patched generator::
+
+    make eco-src
+    python3 build/eco1/src/model/make_cases.py --registers-only --out tests/cases/eco1
+
+The flag's own steps run at the end of ``rls_review``. The words are
+constant, with samples (1, 0, 0) that give ``y = (8, 0, 0)`` in tile 13.
+The set has a centre tap of 1.0, thresholds of -128 (level 3 everywhere)
+and the identity inverse with ``m[0][0]`` at 2047 or -2048. The RLS_INIT
+values 0x384 and 0x380 come from the model, and its unit tests hold them.
+
+=========================== =============================================================
+step                        what it shows
+=========================== =============================================================
+skipped updates             RLS_FLOOR at 65, just above the regressor's energy, skips
+                            updates that would clip, and CLIPPED stays 0
+the limit                   RLS_INIT 0x384 takes ``w[0][0]`` from 32752 to 32760, and
+                            CLIPPED is set with ``m[0][0]`` at 2047
+lower target                two landed writes below the limit leave CLIPPED set
+inverse commit              CLIPPED reads 0 after it, stays 0 through a landed write to
+                            32759 (RLS_INIT 0x380), and comes back only with the next
+                            UPDATE_COUNT
+swaps stopped               SWAP_PERIOD 0 and then an inverse commit: CLIPPED 0, the hold
+                            set and UPDATE_COUNT frozen for three slots
+negative end                three writes hold ``w[0][0]`` at -32768 (``m = -2048``) with
+                            CLIPPED 0, and the mirror at +2047 saturates and sets it
+commits across the write    taps-only and inverse commits swept from 55 to 61 edges after
+                            the capture, until a taps-only commit has discarded a
+                            clipping write with CLIPPED set and with it clear
+resets                      after a fabric reset alone, ID 0x42540002 and CLIPPED 1 in the
+                            first cycle; after a core reset, CLIPPED 0 in the first
+                            snapshot the fabric takes
+=========================== =============================================================
+
+The ECO's planted faults are in ``tests/faults/eco1``.
+``clipped_not_cleared`` keeps the flag through inverse commits and fails
+``rls_review``. The top's three faults of release 1.0 are written again for
+the patched copy by ``tests/faults/eco1/make_faults.py``, which must run
+after ``make eco-src``.
+
+Some cases are not reached by the bench. It can't tell an inverse commit on
+the edge of the engine's write from one just before it, because both lose
+the update and clear the flag. The sweep puts inverse commits on edges 57
+to 60 after the capture, and the model checks the exact edge. A clipping
+write deferred by the swap window is allowed by the accounts but not aimed
+at, and the model checks it. The four-state reset check reads no
+registers, so it does not show CLIPPED known after reset. The two-state
+bench reads it as 0 after each core reset. As in release 1.0, the
+testbench does not exercise scan, so the new flop's place in its chain is
+left to the scan check of the ECO's layout.

@@ -173,8 +173,21 @@ reason = "snapshot word, held while the snapshot acknowledge is high and copied 
 
 # planted faults, one hazard of the design each
 [[fault]]
+patch = "tests/faults/eco1/swap_late_tile.patch"
+fails = "bench:run/test=workload,seed=1"
+
+[[fault]]
+patch = "tests/faults/eco1/factor_wrap.patch"
+fails = "bench:run/test=rls,seed=3"
+
+[[fault]]
+patch = "tests/faults/eco1/engine_write_in_window.patch"
+fails = "bench:run/test=rls_review,seed=4"
+
+# release 1.1's own hazard: a flag that an inverse commit leaves set
+[[fault]]
 patch = "tests/faults/eco1/clipped_not_cleared.patch"
-fails = "bench"
+fails = "bench:run/test=rls_review,seed=4"
 
 # The ECO against the routed top of release 1.0
 [frozen]
