@@ -5,8 +5,8 @@ load_stage 7_1_eco_netlist
 set block [ord::get_db_block]
 
 # Only the fill where a new cell goes is removed, and the gaps it leaves
-# are filled again after routing. Removing all fill and filling anew would
-# rename every filler, which the frozen placement counts as moved.
+# are filled again after routing. Removing all fill would refill the whole
+# die under new names and compare badly with the release for nothing.
 set new_cells {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
