@@ -1,7 +1,7 @@
 # Functional ECOs on the released top
 #
 # An ECO is a folder eco/NAME with patches against the release's rtl/,
-# model/ and tb/. The patched copy goes to build/NAME/src, where synthesis,
+# model/, tb/ and tests/xcheck/. The patched copy goes to build/NAME/src, where synthesis,
 # the layout ECO and the sign-off configuration signoff/blackthorn_NAME.toml
 # read it. The release's own files are never touched.
 
@@ -14,10 +14,11 @@ ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 
 eco-src: $(ECO_SRC)/applied
 
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv)
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv tests/xcheck/*.sv)
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl model tb $(ECO_SRC)/
+	cp -r tests/xcheck $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done

@@ -68,8 +68,9 @@ scancheck-top: check-top-netlist
 # four-state reset of the RTL: packages and the clock gate's model first
 XCHECK_RTL ?= rtl
 XCHECK_FIRST := $(addprefix $(XCHECK_RTL)/,bt_pkg.sv eq_tile_pkg.sv ICGx1_ASAP7_75t_R.sv)
+XCHECK_TB ?= tests/xcheck/blackthorn_xcheck_tb.sv
 XCHECK_FILES = $(XCHECK_FIRST) $(filter-out $(XCHECK_FIRST),$(sort $(wildcard $(XCHECK_RTL)/*.sv))) \
-  tests/xcheck/blackthorn_xcheck_tb.sv
+  $(XCHECK_TB)
 
 # The check runs twice: with the design's model of the clock gate, where an
 # unknown enable passes a 0 to X edge that loads the registers behind it, and
@@ -206,12 +207,32 @@ metrics:
 # on its database must equal the committed record.
 ECO_CHECK_VARS = CHECKS_DIR=build/checks_$(ECO) CHECK_TOP_DIR=$(ECO_BUILD) CHECK_TOP_STAGE=6_final \
   CHECK_TOP_SIGNOFF=$(CHECK_SIGNOFF_DIR)/blackthorn_$(ECO) XCHECK_RTL=$(ECO_SRC)/rtl \
+  XCHECK_TB=$(ECO_SRC)/tests/xcheck/blackthorn_xcheck_tb.sv \
   CHECK_TOP_REGISTERS=$(ECO_BUILD)/synth/synth_registers.tsv CHECK_TOP_COPIES=$(TOP_DIR)/reports/replication.tsv
 
-.PHONY: checks-eco
-checks-eco:
-	$(MAKE) --no-print-directory scancheck-top xcheck flat balance metrics check-replication-final \
+.PHONY: checks-eco xcheck-fault-eco
+checks-eco: eco-src
+	$(MAKE) --no-print-directory scancheck-top xcheck xcheck-fault-eco flat balance metrics check-replication-final \
 	  check-replication-record $(ECO_CHECK_VARS)
+
+# The ECO's reset check reads the new flag after reset; with the flag's
+# reset taken out (tests/faults/$(ECO)/clipped_no_reset.patch) it must fail
+# with the design's clock gate model already.
+xcheck-fault-eco:
+	rm -rf $(CHECKS_DIR)/xcheck_fault_eco
+	mkdir -p $(CHECKS_DIR)/xcheck_fault_eco
+	cp -r $(XCHECK_RTL) $(CHECKS_DIR)/xcheck_fault_eco/rtl
+	patch -s -d $(CHECKS_DIR)/xcheck_fault_eco -p1 < tests/faults/$(ECO)/clipped_no_reset.patch
+	@if $(MAKE) -s --no-print-directory xcheck CHECKS_DIR=$(CHECKS_DIR)/xcheck_fault_eco XCHECK_TB=$(XCHECK_TB) \
+	    XCHECK_RTL=$(CHECKS_DIR)/xcheck_fault_eco/rtl > $(CHECKS_DIR)/xcheck_fault_eco/make.log 2>&1; then \
+	  echo "XCHECK-FAULT-ECO FAIL: the reset check passed a CLIPPED flag without its reset"; exit 1; \
+	elif grep -q "^XCHECK FAIL" $(CHECKS_DIR)/xcheck_fault_eco/make.log \
+	    && grep -q "ENGINE_STATUS has unknown bits" $(CHECKS_DIR)/xcheck_fault_eco/make.log; then \
+	  echo "XCHECK-FAULT-ECO PASS: the reset check fails on ENGINE_STATUS with CLIPPED unknown"; \
+	else \
+	  cat $(CHECKS_DIR)/xcheck_fault_eco/make.log; \
+	  echo "XCHECK-FAULT-ECO FAIL: the faulted copy stopped before the reset check judged it"; exit 1; \
+	fi
 
 # the copies of the latest stage, measured again for each row of the record
 .PHONY: check-replication-record
