@@ -308,3 +308,84 @@ To time as sign-off does, the count frees the ``SE`` pin of every clock
 gate. OpenSTA passes no clock through a gate whose ``SE`` is held at 1, so
 in shift it would leave the registers behind the gates untimed (15,408
 timed endpoints, 446 under the crossing bound).
+
+Release 1.1: the functional ECO
+-------------------------------
+
+Release 1.1 adds the CLIPPED flag and the new ID (:doc:`specification`,
+"Clipped inverse (release 1.1)") as an ECO on release 1.0's routed top.
+Release 1.0's RTL, constraints and scripts are unchanged, and ``make``
+still builds its layout byte for byte. No tile changes.
+
+The change is kept in ``eco/eco1``: patches against ``rtl/``, ``model/``,
+``tb/`` and ``tests/xcheck/``, and ``design.json``, which names the patched
+copy. Every step finds its objects by query, so the same scripts serve a
+later ECO with another folder (``make ... ECO=name``):
+
+=================== ========================================================
+target              does
+=================== ========================================================
+``eco-src``         copies ``rtl/``, ``model/``, ``tb/`` and ``tests/xcheck``
+                    to ``build/eco1/src`` and applies the patches
+``eco-synth``       synthesizes the patched top with release 1.0's script
+                    and settings (``build/eco1/1_synth.v``)
+``eco-compare``     compares the patched netlist with the routed one by
+                    random signatures (``scripts/eco_compare.py``) and
+                    writes the change list: the registers and ports whose
+                    function changed, the new registers, and for each
+                    changed pin a cone built from existing nets, copied
+                    gates or an existing net with a small correction
+``eco-all``         the layout stages below, the final reports at SS, TT
+                    and FF, GDS and the views
+=================== ========================================================
+
+The layout stages read release 1.0's ``build/blackthorn/6_final.odb`` and
+write their own databases in ``build/eco1``:
+
+====================== =====================================================
+stage                  does
+====================== =====================================================
+``7_1_eco_netlist``    applies the change list: new cells and nets, pins
+                       moved onto new nets, then sweeps the gates that the
+                       change leaves without loads
+``7_2_eco_place``      places each new cell on the fill nearest the mean of
+                       the cells it connects to, removes only that fill,
+                       and legalizes with every other cell locked; it fails
+                       if any start cell moved
+``7_3_eco_clock_scan`` puts each new register on the clock leaf net of its
+                       nearest register of the same clock source, and
+                       stitches it into the chain of its clock domain whose
+                       flop lies nearest
+``7_4_eco_repair``     setup, hold and electrical repair with every cell
+                       and net held but the new cells and the changed nets
+``7_5_eco_route``      global and detailed route of the changed nets alone
+                       on the routed design
+``7_6_eco_fill``       fills the gaps that the new cells left
+``6_final``            the final database, DEF and netlist
+====================== =====================================================
+
+The comparison and the layout scripts are written for any such change,
+not for this one: nothing in them names a cell, net or register of eco1.
+
+eco1
+~~~~
+
+The patched top synthesizes to 23,526 cells with 10,037 registers (release
+1.0: 23,492 and 10,036). The comparison finds one changed register
+(``u_core_ctrl.snap_word[4]``), one new register (``u_engine.clipped``)
+and two changed outputs (``ahb_hrdata[0]`` and ``[1]``, the ID's low
+bits), and builds their cones from 37 new gates and 89 existing nets. The
+layout ECO adds 38 cells, sweeps 7 gates of the old cones, places the new
+cells on 54 fill cells' sites, puts the new flop on the leaf net
+``clknet_leaf_36_core_clk`` of the engine's own registers and into core
+chain 41 (835 flops, now 836), adds two hold buffers and routes 144 nets
+with no violation (run e01, ``runs/e01_eco1.rst``).
+
+Sign-off's ``frozen`` check compares the result with release 1.0's final
+DEF: ports, pins, pin order, outline, placement and clock tree kept, with
+the seven swept gates and the new clock sink excepted and their reason
+given. Its goals bound the size of the change: no start cell moved, at
+most 80 cells added, 60 removed and 10 resized, and at most 180 nets
+rerouted. The bound on nets was first 150 and was raised after run e01
+measured 175: the first prediction left out most of the existing nets
+that the clip detect reads. The configuration's comment gives the count.

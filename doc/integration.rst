@@ -365,6 +365,69 @@ the hold check at the block's ``core_rst_n`` pin with a
 ``core_clk`` arrival, the minimum budget of 0, which the block's sign-off
 covers (+29.0 ps at FF, p04).
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with a functional ECO
+(:doc:`implementation`, Release 1.1: the functional ECO): the sticky flag
+ENGINE_STATUS[4] CLIPPED and ID 0x42540002 (:doc:`interface`). ``make
+handoff`` writes 1.1's views from the ECO's database into
+``build/handoff``, and ``make handoff-1.0`` writes release 1.0's into
+``build/handoff-1.0``. The abstract and the three timing models of 1.1 are
+committed in ``views/eco1/``, and those of 1.0 stay in ``views/``. What
+the chip sees:
+
+* Outline, pins, pin order, keep-out, supply pins and bumps are 1.0's.
+  ``views/eco1/blackthorn.lef`` is equal to ``views/blackthorn.lef``, which
+  ``make eco-check-views`` checks on every build, and sign-off's
+  ``frozen`` check holds the ports, pins, pin order and outline to 1.0's
+  final layout.
+* No cell of 1.0 moved. 38 cells and the new flop's two hold buffers were
+  placed in fill, 7 gates of the old cones went, and the clock tree keeps
+  its cells; the new flop is one more sink of an existing leaf.
+* The mean register clock arrivals (``blackthorn_*_arrival.txt``) are
+  1.0's at SS, TT and FF, so the port budgets stand as above.
+* Scan chain 41 (a core chain) has 836 flops instead of 835: the new flop
+  sits in it between two of the engine's weight registers. Chains 32 to
+  46 still hold 835 or 836 flops, and the top's longest chain stays 836.
+* The timing models differ from 1.0's only where the change touched: the
+  worst ``ahb_*`` output setup at SS reads 317.0 ps in the model against
+  326.0 ps, and the ``core_rst_n`` setup 84.6 ps against 98.5 ps. Every
+  other port group reads as in 1.0 within 0.2 ps
+  (``make eco-views-timing``).
+* Netlist, SPEF and GDS are the ECO's. Tiles are unchanged.
+
+Figures of the ECO against release 1.0, from the final reports of each
+database at the same commit (``build/blackthorn/reports`` and
+``build/eco1/reports``) and from sign-off (runs e01 and s03):
+
+=================================== ============== ==============
+figure                              1.0            1.1
+=================================== ============== ==============
+cells placed (no taps, no fill)     43,799         43,832
+setup at SS, report (ps)            +28.7          +28.7
+setup through the new cells, SS     -              +163.6
+hold at FF, report (ps)             +10.1          +10.1
+shadow bus setup at SS (ps)         +55.0          +41.2
+sign-off setup at SS (ps)           +23.8          +22.1
+sign-off hold at FF (ps)            +9.4           +9.4
+power, workload (mW)                102.76         102.76
+static IR drop                      2.10%          2.10%
+=================================== ============== ==============
+
+Sign-off's setup figure moves by 1.7 ps with the same data path
+(``adc_valid`` to the far-east ``adc`` copies): it counts the input
+budget from the register nearest the mean clock arrival, and the new flop
+moved that mean. The budgets in the arrival files round to the same
+values.
+
+The worst setup at SS into the shadow copies falls from +55.0 to +41.2 ps.
+That path runs from ``core_rst_n`` through the core's reset logic to the
+copies' synchronous reset, and the new flop's clear reads one of its nets
+(``_10823_``, the output of ``_25063_``), which gains two pins and 18.9 um
+of wire: ``_25063_`` is 9.6 ps slower and its next stages 4.2 ps. It stays
+above the block's worst path.
+
 Not checked
 -----------
 

@@ -1,5 +1,57 @@
-Blackthorn-SVR release 1.0
-==========================
+Blackthorn-SVR release notes
+============================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on
+1.0's routed top (:doc:`implementation`, Release 1.1: the functional ECO).
+Its release run is r03 in ``runs/``, which names the release commit.
+
+* ENGINE_STATUS[4] CLIPPED: a sticky flag, set on the edge where an engine
+  write lands if ``sat12`` changed at least one of its nine ``m[t][c]``,
+  cleared by an inverse commit that lands and by core reset
+  (:doc:`specification`, Clipped inverse). A discarded write and a skipped
+  update never set it. It is read through the snapshot like the other
+  core registers (:doc:`interface`).
+* ID reads 0x42540002.
+
+The tiles, outline, pins, pin order, keep-out, supply pins and clock tree
+are 1.0's, and no cell of 1.0 moved. 40 cells were added in fill (the flag's
+register, 37 gates and 2 hold buffers) and 7 gates of the old cones
+removed. The new register is one more sink of an existing leaf of
+``core_clk`` and the 836th flop of scan chain 41.
+
+================================== ============================= ============== ==============
+item                               specification                 release 1.1    release 1.0
+================================== ============================= ============== ==============
+throughput                         at least 108 Gb/s             108.11 Gb/s    108.11 Gb/s
+latency                            at most 14 cycles             5 cycles       5 cycles
+top setup at SS / hold at FF       at least 0                    +22.1 / +9.4   +23.8 / +9.4
+static IR drop                     top 2.5%                      2.10%          2.10%
+power, sustained workload          none                          102.8 mW       102.8 mW
+SLVT share, top                    at most 35%                   30.5%          30.5%
+cells placed, top                  -                             43,832         43,799
+================================== ============================= ============== ==============
+
+Views: ``make handoff`` writes 1.1's views to ``build/handoff`` and ``make
+handoff-1.0`` writes 1.0's to ``build/handoff-1.0``. 1.1's abstract and
+timing models are committed in ``views/eco1``; the abstract is equal to
+1.0's. The setup figure moved with the reference register of the input
+budgets, not with the data path (:doc:`integration`, Release 1.1).
+
+Known limits of 1.1, beyond 1.0's below:
+
+* The flag is one-sided: a weight held at -32768 gives ``m = -2048``,
+  which ``sat12`` does not change, so it is never flagged
+  (:doc:`design_review`, R1). Firmware reads SHADOW_INV for -2048.
+* An inverse commit with SWAP_PERIOD at 0 clears the flag while nothing is
+  tracked (R3).
+* The bound on the ECO's rerouted nets was raised from the predicted 150
+  to 180 after its first run measured 175 (``runs/e01_eco1.rst``).
+
+Release 1.0
+-----------
 
 Release 1.0 is the receive equalizer of one lane of a Stokes-vector optical
 DSP as a hard block on ASAP7: sixteen hardened ``eq_tile`` instances under
@@ -10,7 +62,7 @@ commit 8626702 in run r01 (``runs/r01_release.rst``), which names the
 release. Commit 3c3a410 adds only documents and the records of that run.
 
 Figures
--------
+~~~~~~~
 
 ================================== ============================= ==========================
 item                               specification                 release 1.0
@@ -28,7 +80,7 @@ cells, synthesized                 about 150,000 in all          148,932
 ================================== ============================= ==========================
 
 Views
------
+~~~~~
 
 ``make`` writes the views to ``build/handoff``. The abstract and the timing
 models are also committed in ``views/``, and sign-off holds them equal to
@@ -53,7 +105,7 @@ view                           contents
 ============================== ==================================================
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The timing models carry no derates, so they read the ports up to 48 ps
   better than sign-off at SS. :doc:`integration` asks the chip for 50 ps of
@@ -72,7 +124,7 @@ Known limits
   lock-cells).
 
 Test weaknesses
----------------
+~~~~~~~~~~~~~~~
 
 :doc:`verification` (Known weaknesses) lists them. In short, the four-state
 reset check cannot see a bank that misses its reset load (both testbenches
@@ -84,7 +136,7 @@ only, and two mutants in the RLS engine survive the top's testbench
 (``rtl/rls_engine.sv`` lines 553 and 631) within the sign-off bars.
 
 After release 1.0
------------------
+~~~~~~~~~~~~~~~~~
 
 These commits follow release 1.0 and leave the layout and the views unchanged:
 

@@ -191,8 +191,8 @@ Release 1.1
 Release 1.1 adds the sticky CLIPPED flag (``ENGINE_STATUS[4]``) and reads
 0x42540002 from ID. It is made as an ECO, so the release's model and
 testbench stay as they are and the change is kept in patches.
-``make eco-src`` applies ``eco/eco1/rtl.patch``, ``model.patch`` and
-``tb.patch`` to a copy in ``build/eco1/src``, which
+``make eco-src`` applies ``eco/eco1/rtl.patch``, ``model.patch``,
+``tb.patch`` and ``xcheck.patch`` to a copy in ``build/eco1/src``, which
 ``signoff/blackthorn_eco1.toml`` reads. The model's unit tests run there
 with ``python3 -m unittest discover model``.
 
@@ -254,8 +254,12 @@ the edge of the engine's write from one just before it, because both lose
 the update and clear the flag. The sweep puts inverse commits on edges 57
 to 60 after the capture, and the model checks the exact edge. A clipping
 write deferred by the swap window is allowed by the accounts but not aimed
-at, and the model checks it. The four-state reset check reads no
-registers, so it does not show CLIPPED known after reset. The two-state
-bench reads it as 0 after each core reset. As in release 1.0, the
+at, and the model checks it. The two-state bench reads CLIPPED as 0
+after each core reset. The ECO's four-state reset check
+(``eco/eco1/xcheck.patch``, run by ``make checks-eco``) also reads ID and
+ENGINE_STATUS over the bus after both resets and needs every bit known,
+ID 0x42540002 and CLIPPED 0. With the flag's reset taken out
+(``tests/faults/eco1/clipped_no_reset.patch``) it fails on the unknown
+bit 4, and the patched check fails on release 1.0's RTL, on ID. As in release 1.0, the
 testbench does not exercise scan, so the new flop's place in its chain is
 left to the scan check of the ECO's layout.

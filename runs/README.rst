@@ -286,3 +286,25 @@ run that decided something has a record beside this table.
      - 0
      - 7,984; tile 1,401
      - :doc:`s03_signoff_alone`
+   * - e01
+     - 7f6b1dd
+     - blackthorn, ECO eco1
+     - functional ECO (CLIPPED, ID 0x42540002) on the routed 1.0 top, 40 cells added, 7 removed, none moved, 175 nets rerouted; sign-off all but ``levels`` (no tile run yet), then power, IR and levels again after the tile's run
+     - +22.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 7,987
+     - :doc:`e01_eco1`
+   * - ci05
+     - 7f6b1dd
+     - both, ECO
+     - CI on a clean clone with the ECO configuration's function checks, 21.3 minutes beside other runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci05_clean_clone`

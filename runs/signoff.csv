@@ -16,6 +16,23 @@ blackthorn,setup_slack_ns,0.023843
 blackthorn,synth_cells,23476
 blackthorn,timed_endpoints,74038
 blackthorn,wire_length_um,1.01155e+06
+blackthorn_eco1,bench_aligned_swaps,81
+blackthorn_eco1,bench_cycles,9990
+blackthorn_eco1,bench_latency_cycles,5
+blackthorn_eco1,bench_throughput_gbps,108.108
+blackthorn_eco1,cell_area_um2,7987.11
+blackthorn_eco1,core_area_um2,71646.3
+blackthorn_eco1,die_area_um2,71646.3
+blackthorn_eco1,excepted_endpoints,30782
+blackthorn_eco1,exceptions,15
+blackthorn_eco1,hold_slack_ns,0.009372
+blackthorn_eco1,max_delays_ns,12.888
+blackthorn_eco1,period_ns,0.888
+blackthorn_eco1,power_mw,102.762
+blackthorn_eco1,setup_slack_ns,0.022144
+blackthorn_eco1,synth_cells,23510
+blackthorn_eco1,timed_endpoints,74042
+blackthorn_eco1,wire_length_um,1.01193e+06
 eq_tile,bench_cycles,19483
 eq_tile,bench_latency_cycles,4
 eq_tile,bench_throughput_gbps,6.757

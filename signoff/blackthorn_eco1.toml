@@ -190,8 +190,8 @@ patch = "tests/faults/eco1/clipped_not_cleared.patch"
 fails = "bench:run/test=rls_review,seed=4"
 
 # The ECO against the routed top of release 1.0. The start is its DEF: the
-# command's own reader takes no database written by the layout tool
-# ("incompatible database schema revision"). The fill that the new cells
+# command's own reader takes no database written by the layout tool, whose
+# schema revision is newer than the one it reads. The fill that the new cells
 # replace is not counted as moved cells.
 [frozen]
 start = "build/blackthorn/6_final.def"
