@@ -6,7 +6,11 @@ Release 1.1
 
 Release 1.1 is release 1.0 with one functional change, made as an ECO on
 1.0's routed top (:doc:`implementation`, Release 1.1: the functional ECO).
-Its release run is r03 in ``runs/``, which names the release commit.
+Release 1.1 is commit ef8b451. From a clean checkout of it ``make
+signoff`` gave SIGNOFF PASS at ``eq_tile``, ``blackthorn`` and
+``blackthorn_eco1`` with the own checks passing on both tops, and the
+release run on the ECO's configuration gave SIGNOFF PASS (run r03,
+``runs/r03_release_1_1.rst``).
 
 * ENGINE_STATUS[4] CLIPPED: a sticky flag, set on the edge where an engine
   write lands if ``sat12`` changed at least one of its nine ``m[t][c]``,

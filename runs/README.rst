@@ -308,3 +308,14 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`ci05_clean_clone`
+   * - r03
+     - ef8b451
+     - both, ECO
+     - release 1.1: ``make signoff`` from a clean checkout, SIGNOFF PASS at eq_tile, blackthorn and blackthorn_eco1, own checks on both tops, then the release run on the ECO, PASS
+     - +22.1
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 7,987
+     - :doc:`r03_release_1_1`
