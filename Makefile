@@ -22,8 +22,8 @@ include flow/blackthorn_eco.mk
 PYTHON ?= python3
 HANDOFF := build/handoff
 
-.PHONY: all model cases ci ci-function-top ci-function-tile ci-function-eco ci-layout ci-layout-early ci-early ci-floorplan \
-        signoff signoff-tile signoff-top signoff-eco handoff handoff-1.0
+.PHONY: all model cases ci ci-function-top ci-function-tile ci-layout ci-layout-early ci-early ci-floorplan \
+        signoff signoff-tile signoff-top signoff-eco handoff
 
 all: tile-all top-all handoff
 
@@ -39,13 +39,10 @@ cases:
 # reset check and its planted fault take seconds and run first.
 ci: model
 	$(MAKE) xcheck xcheck-fault
-	$(MAKE) -j 4 ci-function-top ci-function-tile ci-function-eco ci-layout-early
+	$(MAKE) -j 3 ci-function-top ci-function-tile ci-layout-early
 
 ci-function-top:
 	signoff run signoff/blackthorn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_blackthorn
-
-ci-function-eco: eco-src
-	signoff run signoff/blackthorn_$(ECO).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_blackthorn_$(ECO)
 
 ci-function-tile:
 	signoff run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eq_tile
@@ -68,12 +65,10 @@ ci-floorplan: ci-layout
 	  TOP_TILE_READY=$(TILE_CI_VIEWS)/views.done
 
 # full sign-off, tile first: the top's levels check reads the tile's run,
-# and the own checks read both runs' netlists and parasitics. Release 1.0's
-# top comes next, then the ECO of release 1.1 on it, and the own checks run
-# on both tops.
-signoff: signoff-top signoff-eco
+# and the own checks read both runs' netlists and parasitics. Releases 1.0
+# and 1.1 are rebuilt from their own commits (README.rst).
+signoff: signoff-top
 	$(MAKE) checks
-	$(MAKE) checks-eco
 
 signoff-tile: tile-all
 	signoff run signoff/eq_tile.toml --out build/signoff/eq_tile
@@ -89,24 +84,15 @@ signoff-eco: eco-all eco-check-views signoff-top
 # views for chip integration: the merged GDS, the abstract, a timing model
 # for each corner, the netlist with the tile's, both levels' parasitics at
 # each corner and the constraints of each mode
-# of the current release, 1.1 from the ECO's database, and of release 1.0
-# in build/handoff-1.0
-define handoff_views
-	rm -rf $(1)
-	mkdir -p $(1)
-	cp $(2)/6_final.gds $(1)/blackthorn.gds
-	cp $(2)/views/blackthorn.lef $(2)/views/blackthorn_*.lib $(2)/views/blackthorn_*_arrival.txt $(1)/
-	cat $(TILE_DIR)/6_final.v $(2)/6_final.v > $(1)/blackthorn.v
+handoff: tile-all top-all top-check-views top-views-timing
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/blackthorn.gds
+	cp $(TOP_DIR)/views/blackthorn.lef $(TOP_DIR)/views/blackthorn_*.lib $(TOP_DIR)/views/blackthorn_*_arrival.txt $(HANDOFF)/
+	cat $(TILE_DIR)/6_final.v $(TOP_DIR)/6_final.v > $(HANDOFF)/blackthorn.v
 	for corner in $(TOP_CORNERS); do \
-	  cp $(2)/6_final_$$corner.spef $(1)/blackthorn_$$corner.spef || exit 1; \
-	  cp $(TILE_DIR)/6_final_$$corner.spef $(1)/eq_tile_$$corner.spef || exit 1; \
+	  cp $(TOP_DIR)/6_final_$$corner.spef $(HANDOFF)/blackthorn_$$corner.spef || exit 1; \
+	  cp $(TILE_DIR)/6_final_$$corner.spef $(HANDOFF)/eq_tile_$$corner.spef || exit 1; \
 	done
-	cp constraints/blackthorn_func.sdc constraints/blackthorn_shift.sdc $(1)/
-	ls -l $(1)
-endef
-
-handoff: tile-all eco-all eco-check-views eco-views-timing
-	$(call handoff_views,$(HANDOFF),$(ECO_BUILD))
-
-handoff-1.0: tile-all top-all top-check-views top-views-timing
-	$(call handoff_views,$(HANDOFF)-1.0,$(TOP_DIR))
+	cp constraints/blackthorn_func.sdc constraints/blackthorn_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)

@@ -196,6 +196,17 @@ testbench stay as they are and the change is kept in patches.
 ``signoff/blackthorn_eco1.toml`` reads. The model's unit tests run there
 with ``python3 -m unittest discover model``.
 
+Since release 1.2 these patches are folded into the sources: ``rtl/``,
+``model/``, ``tb/`` (equal to the locked testbench) and
+``tests/xcheck/`` hold release 1.1's function, ``make cases`` writes the
+register case to ``tests/cases/eco1/regs.hex`` where the testbench reads
+it, the ECO's faults are in ``tests/faults/`` beside 1.0's, applied to the
+sources by ``signoff/blackthorn.toml``, and ``make xcheck-fault`` plants
+``clipped_no_reset`` as well as the bank fault. ``eco/eco1``,
+``tests/faults/eco1`` and ``signoff/blackthorn_eco1.toml`` are at commit
+ef8b451, which rebuilds release 1.1. The paths below are as release 1.1
+had them.
+
 The model's engine carries the flag. A landed write whose inverse ``sat12``
 changed sets it, and an inverse commit and core reset (``Core.reset``)
 clear it. ``ClippedTest`` checks the limit (``wn`` = 32760 clips and 32759
@@ -209,10 +220,8 @@ clips, and every account of the core state carries the flag, so every read
 of ENGINE_STATUS in every run is judged. The ``rls`` run reads it after
 each model case and ``workload`` at its end. The register case comes from
 ``tests/cases/eco1/regs.hex``, which differs from 1.0's only in its two ID
-reads. It is written by the patched generator::
-
-    make eco-src
-    python3 build/eco1/src/model/make_cases.py --registers-only --out tests/cases/eco1
+reads. Since release 1.2 the sources hold 1.1's function, and ``make
+cases`` writes it there with the other cases.
 
 The flag's own steps run at the end of ``rls_review``. The words are
 constant, with samples (1, 0, 0) that give ``y = (8, 0, 0)`` in tile 13.

@@ -1,14 +1,16 @@
 # Functional ECOs on the released top
 #
-# An ECO is a folder eco/NAME with patches against the release's rtl/,
+# An ECO is a folder eco/NAME (or ECO_DIR) with patches against the release's rtl/,
 # model/, tb/ and tests/xcheck/. The patched copy goes to build/NAME/src, where synthesis,
 # the layout ECO and the sign-off configuration signoff/blackthorn_NAME.toml
 # read it. The release's own files are never touched.
 
-ECO ?= eco1
+# release 1.1's ECO eco1 is in the sources since release 1.2; the next is eco2
+ECO ?= eco2
+ECO_DIR ?= eco/$(ECO)
 ECO_BUILD ?= build/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 
 .PHONY: eco-src
 

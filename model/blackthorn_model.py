@@ -322,6 +322,11 @@ def inverse_from_weights(weights):
             for t in range(TRIBUTARIES)]
 
 
+def inverse_clips(weights):
+    """True when sat12 changes at least one m[t][c] of the inverse from these weights."""
+    return any(saturate(rne(value, 4), MIX_COEF_BITS) != rne(value, 4) for row in weights for value in row)
+
+
 def energy(y):
     return sum(value * value for value in y)
 
@@ -362,6 +367,7 @@ class RlsUpdate:
     gain: list = None
     reciprocal: int = None
     q: list = None
+    clipped: bool = False
 
 
 def rls_update(weights, factor, y, levels, targets, floor, full_column=False):
@@ -395,7 +401,8 @@ def rls_update(weights, factor, y, levels, targets, floor, full_column=False):
                    for t in range(3)]
     return RlsUpdate(skipped=False, energy=total, weights=new_weights, factor=rotated,
                      inverse=inverse_from_weights(new_weights), x=x, d=d, a=a_prior,
-                     error=error, g0=g0, gain=gain, reciprocal=reciprocal, q=q)
+                     error=error, g0=g0, gain=gain, reciprocal=reciprocal, q=q,
+                     clipped=inverse_clips(new_weights))
 
 
 FACTOR_ENTRIES = ((0, 0), (1, 0), (1, 1), (2, 0), (2, 1), (2, 2))
@@ -481,6 +488,7 @@ class Engine:
         self.hold = False
         self.hold_from = None
         self.busy = False
+        self.clipped = False
         self.captures = []
         self.capture_edge = None
         self.regressor = None
@@ -531,6 +539,16 @@ class Core:
         self.engine = Engine(write_edge)
         self.engine_writes = []
         self.engine_discards = []
+
+    def reset(self):
+        """Core reset: the core domain restarts from its reset values, edge 0 again at K0.
+
+        A commit that was requested and has not landed stays requested, as the
+        fabric still shows it pending and the core takes it after the reset.
+        """
+        pending = self.pending_commit
+        self.__init__(self.taps, self.engine.write_edge)
+        self.pending_commit = pending
 
     def request_commit(self, commit):
         assert self.pending_commit is None
@@ -607,6 +625,7 @@ class Core:
             engine.weights = engine.result.weights
             engine.factor = engine.result.factor
             engine.updates = (engine.updates + 1) & 0xFFFF
+            engine.clipped = engine.clipped or engine.result.clipped
             engine.cancel()
             self.engine_writes.append(edge)
             engine.history.append((edge, engine.snapshot(self.shadow.inverse)))
@@ -687,6 +706,7 @@ class Core:
             engine.factor = diagonal_factor(self.config.rls_init)
             engine.hold = True
             engine.hold_from = edge
+            engine.clipped = False
             engine.history.append((edge, engine.snapshot(self.shadow.inverse)))
 
 
@@ -714,7 +734,7 @@ REG_STAGE_FFE = 0x100
 REG_STAGE_INV = 0x140
 REG_STAGE_THR = 0x180
 
-ID_VALUE = 0x42540001
+ID_VALUE = 0x42540002
 
 CONFIG_MASKS = {
     REG_CTRL: 0x1,
@@ -740,7 +760,7 @@ def core_registers(core):
         REG_UPDATE_COUNT: engine.updates & 0xFFFF,
         REG_SKIP_COUNT: engine.skips & 0xFFFF,
         REG_ENGINE_STATUS: (int(engine.busy) | int(engine.hold) << 1 | int(engine.slot_request) << 2
-                            | (core.config.engine_enable & 1) << 3),
+                            | (core.config.engine_enable & 1) << 3 | int(engine.clipped) << 4),
         REG_CORE_PERIOD: core.config.swap_period & 0xFFFF,
     }
     for t in range(TRIBUTARIES):

@@ -100,8 +100,8 @@ def hex_lines(width, values):
     return [f"{value:0{digits}x}" for value in values]
 
 
-def write_case(path, note, width, values):
-    text = "\n".join([HEADER, f"// {note}"] + hex_lines(width, values)) + "\n"
+def write_case(path, note, width, values, header=HEADER):
+    text = "\n".join([header, f"// {note}"] + hex_lines(width, values)) + "\n"
     path.write_text(text)
 
 
@@ -601,6 +601,16 @@ def register_line(operation):
 
 # output
 
+REGISTER_NOTE = "{kind[3:0], hsize[3:0], haddr[11:0], hresp[3:0], data[31:0], mask[31:0]}"
+
+
+# The testbench reads the register case from tests/cases/eco1, where
+# release 1.1's ECO put it; since release 1.2 it is the only register case.
+def write_registers(out, operations, header=HEADER):
+    (out / "eco1").mkdir(parents=True, exist_ok=True)
+    write_case(out / "eco1" / "regs.hex", REGISTER_NOTE, 88, [register_line(operation) for operation in operations],
+               header)
+
 def generate(taps, out, verify=True):
     out.mkdir(parents=True, exist_ok=True)
     datapath = datapath_case(taps)
@@ -626,8 +636,7 @@ def generate(taps, out, verify=True):
         write_case(out / f"{prefix}_state.hex", "engine state, 16-bit field f at [16f +: 16]", 416,
                    [state_row(row) for row in scenario.rows])
 
-    write_case(out / "regs.hex", "{kind[3:0], hsize[3:0], haddr[11:0], hresp[3:0], data[31:0], mask[31:0]}",
-               88, [register_line(operation) for operation in operations])
+    write_registers(out, operations)
 
     parameters = {
         "CASE_FFE_TAPS": taps,

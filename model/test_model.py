@@ -365,7 +365,7 @@ class RegisterFileTest(unittest.TestCase):
 
     def test_reset_values(self):
         registers = model.RegisterFile(9)
-        expected = {0x000: 0x42540001, 0x004: 0, 0x008: 0, 0x00C: 0, 0x010: 0, 0x014: 0x1000,
+        expected = {0x000: 0x42540002, 0x004: 0, 0x008: 0, 0x00C: 0, 0x010: 0, 0x014: 0x1000,
                     0x018: 1024, 0x01C: 0x6020E0A0, 0x040: 0, 0x044: 0, 0x048: 0, 0x04C: 0,
                     0x050: 0x4000, 0x054: 0, 0x070: 0x4000, 0x080: 0x400, 0x0A0: 0x400,
                     0x0B0: 0x1000, 0x0B4: 0, 0x0B8: 0x1000, 0x0C4: 0x1000, 0x020: 0, 0xFFC: 0}
@@ -592,6 +592,173 @@ class EngineTimingTest(unittest.TestCase):
         dark.run_engine(4)
         self.assertEqual([row.key() for row in dark.rows], [(0, 0), (0, 1), (0, 2), (0, 3), (0, 4)])
         self.assertTrue(all(row.factor == dark.rows[0].factor for row in dark.rows))
+
+
+class ClippedTest(unittest.TestCase):
+    """The sticky CLIPPED flag, ENGINE_STATUS[4], of release 1.1."""
+
+    TAPS = model.FFE_TAPS
+    LIMIT = [[2047, 0, 0], [0, 1024, 0], [0, 0, 1024]]
+    SAMPLES = (1, 0, 0)
+
+    # RLS_INIT values that take w[0][0] from 32752 to 32760 and to 32759 in one
+    # update of the regressor (8, 0, 0) towards level 3 at 96; the testbench
+    # uses the same constants
+    INIT_CLIPS = 0x384
+    INIT_JUST_BELOW = 0x380
+
+    def clip_set(self, inverse=None):
+        cset = model.reset_set(self.TAPS)
+        cset.inverse = [list(row) for row in (inverse or self.LIMIT)]
+        cset.thresholds = [[-128] * 3 for _ in range(3)]
+        return cset
+
+    @staticmethod
+    def config(init, floor=0, target=96, period=8, enable=1):
+        return model.CoreConfig(swap_period=period, engine_enable=enable, targets=(-96, -32, 32, target),
+                                floor=floor, rls_init=init)
+
+    def drive(self, commits, edges, core=None):
+        """Constant words on every edge; commits as {edge: Commit}, requested before that edge."""
+        core = core or model.Core(self.TAPS)
+        word = [[self.SAMPLES[c]] * model.SAMPLES for c in range(model.COMPONENTS)]
+        flags = []
+        for _ in range(edges):
+            if core.edge in commits:
+                core.request_commit(commits[core.edge])
+            core.step(True, word)
+            flags.append(core.engine.clipped)
+        return core, flags
+
+    def first_update(self, init):
+        weights = model.weights_from_inverse(self.LIMIT)
+        return model.rls_update(weights, model.diagonal_factor(init), [8 * s for s in self.SAMPLES],
+                                [3, 3, 3], (-96, -32, 32, 96), 0)
+
+    @staticmethod
+    def engine_status(core):
+        return model.core_registers(core)[model.REG_ENGINE_STATUS]
+
+    def test_only_the_top_of_the_range_clips(self):
+        self.assertEqual(model.rne(32760, 4), 2048)
+        self.assertEqual(model.rne(32759, 4), 2047)
+        for value, clips in ((32760, True), (32767, True), (32759, False), (32752, False),
+                             (-32768, False), (-32767, False), (0, False)):
+            weights = [[0] * 3 for _ in range(3)]
+            weights[1][2] = value
+            self.assertEqual(model.inverse_clips(weights), clips, value)
+        self.assertEqual(model.inverse_from_weights([[32760, -32768, 0]] * 3)[0], [2047, -2048, 0])
+
+    def test_limit_constants(self):
+        clipping = self.first_update(self.INIT_CLIPS)
+        self.assertEqual(clipping.weights[0][0], 32760)
+        self.assertTrue(clipping.clipped)
+        below = self.first_update(self.INIT_JUST_BELOW)
+        self.assertEqual(below.weights[0][0], 32759)
+        self.assertFalse(below.clipped)
+        for result in (clipping, below):
+            self.assertTrue(all(value < 32760 for row in result.weights for value in row[1:]))
+            self.assertTrue(all(value < 32760 for row in result.weights[1:] for value in row))
+
+    def test_set_by_a_landed_write_at_the_limit(self):
+        core, flags = self.drive({0: model.Commit(0xF, self.clip_set(), self.config(self.INIT_CLIPS))}, 200)
+        write = core.engine_writes[0]
+        self.assertEqual(flags.index(True), write)
+        self.assertEqual(core.engine.history[1][1].weights[0][0], 32760)
+        self.assertEqual(self.engine_status(core) & 0x10, 0x10)
+
+    def test_limit_write_that_does_not_clip(self):
+        core, flags = self.drive({0: model.Commit(0xF, self.clip_set(), self.config(self.INIT_JUST_BELOW))}, 260)
+        first, second = core.engine_writes[:2]
+        landed = [snapshot for edge, snapshot in core.engine.history if edge in (first, second)]
+        self.assertEqual(landed[0].weights[0][0], 32759)
+        self.assertEqual(landed[1].updates, 2)
+        # back only with the second update
+        self.assertEqual(flags.index(True), second)
+
+    def test_held_through_writes_that_do_not_clip(self):
+        core, flags = self.drive({0: model.Commit(0xF, self.clip_set(), self.config(self.INIT_CLIPS)),
+                                126: model.Commit(0x8, None, self.config(self.INIT_CLIPS, target=-96))}, 400)
+        self.assertGreaterEqual(core.engine.updates, 4)
+        later = [snapshot for edge, snapshot in core.engine.history if edge > 126]
+        self.assertGreaterEqual(len(later), 3)
+        self.assertFalse(any(model.inverse_clips(snapshot.weights) for snapshot in later))
+        self.assertTrue(all(flags[core.engine_writes[0]:]))
+
+    def test_cleared_by_an_inverse_commit(self):
+        core, flags = self.drive({0: model.Commit(0xF, self.clip_set(), self.config(0x1000)),
+                                150: model.Commit(0x2, self.clip_set(), None)}, 400)
+        self.assertIn(150, core.commit_edges)
+        self.assertTrue(flags[149])
+        self.assertFalse(flags[150])
+        # set again only by the next landed write, which clips
+        next_write = min(edge for edge in core.engine_writes if edge > 150)
+        self.assertFalse(any(flags[150:next_write]))
+        self.assertTrue(flags[next_write])
+
+    def test_inverse_commit_with_swaps_stopped(self):
+        core, flags = self.drive({0: model.Commit(0xF, self.clip_set(), self.config(0x1000)),
+                                150: model.Commit(0xA, self.clip_set(), self.config(0x1000, period=0))}, 600)
+        self.assertFalse(any(flags[150:]))
+        self.assertTrue(core.engine.hold)
+        self.assertFalse([edge for edge in core.engine_writes if edge > 150])
+        self.assertEqual(self.engine_status(core) & 0x12, 0x02)
+
+    def test_cleared_by_core_reset(self):
+        core, flags = self.drive({0: model.Commit(0xF, self.clip_set(), self.config(0x1000))}, 200)
+        self.assertTrue(core.engine.clipped)
+        core.reset()
+        self.assertFalse(core.engine.clipped)
+        self.assertEqual(self.engine_status(core), 0)
+        self.assertEqual(model.RegisterFile(self.TAPS, core).read(model.REG_ENGINE_STATUS)[1], 0)
+
+    def test_skipped_update_does_not_set(self):
+        core, flags = self.drive({0: model.Commit(0xF, self.clip_set(), self.config(0x1000, floor=65))}, 300)
+        self.assertGreaterEqual(core.engine.skips, 3)
+        self.assertEqual(core.engine.updates, 0)
+        self.assertFalse(any(flags))
+        core, flags = self.drive({0: model.Commit(0xF, self.clip_set(), self.config(0x1000, floor=64))}, 200)
+        self.assertTrue(core.engine.clipped)
+
+    def discarding(self, first_commit, select, which_write):
+        """The clipping write which_write meets a commit of select on its edge."""
+        reference, _ = self.drive({0: first_commit}, 300)
+        write = reference.engine_writes[which_write]
+        other = model.Commit(select, self.clip_set(), self.config(0x1000))
+        core, flags = self.drive({0: first_commit, write: other}, write + 1)
+        self.assertEqual(core.engine_discards, [write])
+        self.assertEqual(core.commit_edges[1], write)
+        return core, flags, write
+
+    def test_discarded_write_does_not_set(self):
+        first = model.Commit(0xF, self.clip_set(), self.config(0x1000))
+        for select in (0x1, 0x4, 0x8):
+            core, flags, write = self.discarding(first, select, 0)
+            self.assertFalse(flags[write])
+            self.assertEqual(core.engine.updates, 0)
+
+    def test_commit_on_the_write_edge(self):
+        first = model.Commit(0xF, self.clip_set(), self.config(0x1000))
+        # a taps-only commit leaves the flag set
+        core, flags, write = self.discarding(first, 0x1, 1)
+        self.assertTrue(flags[write - 1])
+        self.assertTrue(flags[write])
+        self.assertEqual(core.engine.updates, 1)
+        # an inverse commit clears it
+        core, flags, write = self.discarding(first, 0x2, 1)
+        self.assertTrue(flags[write - 1])
+        self.assertFalse(flags[write])
+
+    def test_negative_end_is_not_clipping(self):
+        negative = [[-2048, 0, 0], [0, 1024, 0], [0, 0, 1024]]
+        core, flags = self.drive({0: model.Commit(0xF, self.clip_set(negative), self.config(0x1000, target=-96))}, 400)
+        self.assertGreaterEqual(core.engine.updates, 4)
+        self.assertTrue(all(snapshot.weights[0][0] == -32768 for _, snapshot in core.engine.history))
+        self.assertTrue(all(snapshot.inverse[0][0] == -2048 for _, snapshot in core.engine.history))
+        self.assertFalse(any(flags))
+        core, flags = self.drive({0: model.Commit(0xF, self.clip_set(), self.config(0x1000, target=96))}, 200)
+        self.assertEqual(core.engine.history[1][1].weights[0][0], 32767)
+        self.assertTrue(core.engine.clipped)
 
 
 class CasesTest(unittest.TestCase):

@@ -60,7 +60,7 @@ module ahb_regfile
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
   localparam logic [1:0] TRANS_SEQ = 2'b11;
 
-  localparam logic [31:0] ID_VALUE = 32'h4254_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4254_0002;
   localparam int FFE_WORDS = (FFE_TAPS + 3) / 4;
   localparam int MIX_COEFS = TRIBUTARIES * COMPONENTS;
 

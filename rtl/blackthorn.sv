@@ -100,6 +100,7 @@ module blackthorn
   logic                     engine_busy;
   logic                     engine_hold;
   logic                     engine_slot_req;
+  logic                     engine_clipped;
   logic [143:0]             engine_weights;
   logic [95:0]              engine_factor;
 
@@ -213,6 +214,7 @@ module blackthorn
     .engine_busy     (engine_busy),
     .engine_hold     (engine_hold),
     .engine_slot_req (engine_slot_req),
+    .engine_clipped  (engine_clipped),
     .engine_weights  (engine_weights),
     .engine_factor   (engine_factor),
     .snap_req        (snap_req),
@@ -266,7 +268,8 @@ module blackthorn
     .hold            (engine_hold),
     .slot_req        (engine_slot_req),
     .weights         (engine_weights),
-    .factor          (engine_factor)
+    .factor          (engine_factor),
+    .clipped         (engine_clipped)
   );
 
   // shadow copies, one beside each tile

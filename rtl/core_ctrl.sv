@@ -39,6 +39,7 @@ module core_ctrl
   input  logic                     engine_busy,
   input  logic                     engine_hold,
   input  logic                     engine_slot_req,
+  input  logic                     engine_clipped,
   input  logic [143:0]             engine_weights,
   input  logic [95:0]              engine_factor,
 
@@ -116,7 +117,7 @@ module core_ctrl
     end
     core_word[16] = {16'd0, update_count};
     core_word[17] = {16'd0, skip_count};
-    core_word[18] = {28'd0, core_engine_en, engine_slot_req, engine_hold, engine_busy};
+    core_word[18] = {27'd0, engine_clipped, core_engine_en, engine_slot_req, engine_hold, engine_busy};
     core_word[19] = {16'd0, core_period};
     for (int n = 0; n < 9; n++) begin
       core_word[20 + n] = 32'(signed'(engine_weights[16*n +: 16]));

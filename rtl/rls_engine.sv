@@ -29,7 +29,8 @@ module rls_engine (
   output logic         hold,
   output logic         slot_req,
   output logic [143:0] weights,
-  output logic [95:0]  factor
+  output logic [95:0]  factor,
+  output logic         clipped
 );
 
   import bt_pkg::*;
@@ -736,6 +737,29 @@ module rls_engine (
     end
     for (int n = 0; n < 6; n++) begin
       factor[16*n +: 16] = s[n];
+    end
+  end
+
+  // A landed write whose inverse sat12 clipped sets the flag, which holds
+  // until an inverse commit or a core reset.
+  logic clip;
+
+  always_comb begin
+    clip = 1'b0;
+    for (int t = 0; t < 3; t++) begin
+      for (int c = 0; c < 3; c++) begin
+        if (wn[t][c][15:4] == 12'sh7ff && wn[t][c][3] && (wn[t][c][4] || (|wn[t][c][2:0]))) begin
+          clip = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || commit_cancel) begin
+      clipped <= 1'b0;
+    end else if (land && clip) begin
+      clipped <= 1'b1;
     end
   end
 

@@ -85,12 +85,18 @@ xcheck:
 	python3 scripts/run_bench.py --name XCHECK-STRICT --pass-line "XCHECK PASS" --top blackthorn_xcheck_tb \
 	  --work $(CHECKS_DIR)/xcheck_strict --simulate "$(SIMULATE) $(TOOL_THREADS)" $(XCHECK_STRICT_FILES)
 
+# Two planted faults, each in a copy of the RTL that XCHECK_RTL names: a
+# threshold bank that misses its reset load, which only the strict run
+# catches, and ENGINE_STATUS's CLIPPED flag without its core reset, which the
+# check must report as unknown bits after reset.
 xcheck-fault:
-	rm -rf $(CHECKS_DIR)/xcheck_fault
-	mkdir -p $(CHECKS_DIR)/xcheck_fault
-	cp -r rtl $(CHECKS_DIR)/xcheck_fault/rtl
+	rm -rf $(CHECKS_DIR)/xcheck_fault $(CHECKS_DIR)/xcheck_fault_clipped
+	mkdir -p $(CHECKS_DIR)/xcheck_fault $(CHECKS_DIR)/xcheck_fault_clipped
+	cp -r $(XCHECK_RTL) $(CHECKS_DIR)/xcheck_fault/rtl
+	cp -r $(XCHECK_RTL) $(CHECKS_DIR)/xcheck_fault_clipped/rtl
 	patch -s -d $(CHECKS_DIR)/xcheck_fault -p1 < tests/faults/bank_reset_load.patch
-	@if $(MAKE) -s --no-print-directory xcheck CHECKS_DIR=$(CHECKS_DIR)/xcheck_fault \
+	patch -s -d $(CHECKS_DIR)/xcheck_fault_clipped -p1 < tests/faults/clipped_no_reset.patch
+	@if $(MAKE) -s --no-print-directory xcheck CHECKS_DIR=$(CHECKS_DIR)/xcheck_fault XCHECK_TB=$(XCHECK_TB) \
 	    XCHECK_RTL=$(CHECKS_DIR)/xcheck_fault/rtl > $(CHECKS_DIR)/xcheck_fault/make.log 2>&1; then \
 	  echo "XCHECK-FAULT FAIL: the reset check passed a threshold bank without its reset load"; exit 1; \
 	elif grep -q "^XCHECK-STRICT FAIL" $(CHECKS_DIR)/xcheck_fault/make.log; then \
@@ -98,6 +104,16 @@ xcheck-fault:
 	else \
 	  cat $(CHECKS_DIR)/xcheck_fault/make.log; \
 	  echo "XCHECK-FAULT FAIL: the faulted copy stopped before the strict reset check judged it"; exit 1; \
+	fi
+	@if $(MAKE) -s --no-print-directory xcheck CHECKS_DIR=$(CHECKS_DIR)/xcheck_fault_clipped XCHECK_TB=$(XCHECK_TB) \
+	    XCHECK_RTL=$(CHECKS_DIR)/xcheck_fault_clipped/rtl > $(CHECKS_DIR)/xcheck_fault_clipped/make.log 2>&1; then \
+	  echo "XCHECK-FAULT FAIL: the reset check passed a CLIPPED flag without its reset"; exit 1; \
+	elif grep -q "^XCHECK FAIL" $(CHECKS_DIR)/xcheck_fault_clipped/make.log \
+	    && grep -q "ENGINE_STATUS has unknown bits" $(CHECKS_DIR)/xcheck_fault_clipped/make.log; then \
+	  echo "XCHECK-FAULT PASS: the reset check fails on ENGINE_STATUS with CLIPPED unknown"; \
+	else \
+	  cat $(CHECKS_DIR)/xcheck_fault_clipped/make.log; \
+	  echo "XCHECK-FAULT FAIL: the faulted copy stopped before the reset check judged it"; exit 1; \
 	fi
 
 # Flat timing reads both levels as the sign-off runs wrote them. Until the
@@ -201,38 +217,19 @@ metrics:
 	  --out $(CHECKS_DIR)/metrics.txt
 
 # The own checks of an ECO's top: scan shift and capture against the
-# patched RTL, its four-state reset, flat timing, stage balance, the
-# metrics and the replication rules, all on the ECO's final database and
-# its sign-off run. The ECO places no copies, so the copies measured again
-# on its database must equal the committed record.
+# patched RTL, the four-state reset with its planted faults, flat timing,
+# stage balance, metrics and the replication rules, all on the ECO's final
+# database and its sign-off run. The ECO places no copies, so the copies
+# measured again on its database must equal the committed record.
 ECO_CHECK_VARS = CHECKS_DIR=build/checks_$(ECO) CHECK_TOP_DIR=$(ECO_BUILD) CHECK_TOP_STAGE=6_final \
   CHECK_TOP_SIGNOFF=$(CHECK_SIGNOFF_DIR)/blackthorn_$(ECO) XCHECK_RTL=$(ECO_SRC)/rtl \
   XCHECK_TB=$(ECO_SRC)/tests/xcheck/blackthorn_xcheck_tb.sv \
   CHECK_TOP_REGISTERS=$(ECO_BUILD)/synth/synth_registers.tsv CHECK_TOP_COPIES=$(TOP_DIR)/reports/replication.tsv
 
-.PHONY: checks-eco xcheck-fault-eco
+.PHONY: checks-eco
 checks-eco: eco-src
-	$(MAKE) --no-print-directory scancheck-top xcheck xcheck-fault-eco flat balance metrics check-replication-final \
+	$(MAKE) --no-print-directory scancheck-top xcheck xcheck-fault flat balance metrics check-replication-final \
 	  check-replication-record $(ECO_CHECK_VARS)
-
-# The ECO's reset check reads the new flag after reset; with the flag's
-# reset taken out (tests/faults/$(ECO)/clipped_no_reset.patch) it must fail
-# with the design's clock gate model already.
-xcheck-fault-eco:
-	rm -rf $(CHECKS_DIR)/xcheck_fault_eco
-	mkdir -p $(CHECKS_DIR)/xcheck_fault_eco
-	cp -r $(XCHECK_RTL) $(CHECKS_DIR)/xcheck_fault_eco/rtl
-	patch -s -d $(CHECKS_DIR)/xcheck_fault_eco -p1 < tests/faults/$(ECO)/clipped_no_reset.patch
-	@if $(MAKE) -s --no-print-directory xcheck CHECKS_DIR=$(CHECKS_DIR)/xcheck_fault_eco XCHECK_TB=$(XCHECK_TB) \
-	    XCHECK_RTL=$(CHECKS_DIR)/xcheck_fault_eco/rtl > $(CHECKS_DIR)/xcheck_fault_eco/make.log 2>&1; then \
-	  echo "XCHECK-FAULT-ECO FAIL: the reset check passed a CLIPPED flag without its reset"; exit 1; \
-	elif grep -q "^XCHECK FAIL" $(CHECKS_DIR)/xcheck_fault_eco/make.log \
-	    && grep -q "ENGINE_STATUS has unknown bits" $(CHECKS_DIR)/xcheck_fault_eco/make.log; then \
-	  echo "XCHECK-FAULT-ECO PASS: the reset check fails on ENGINE_STATUS with CLIPPED unknown"; \
-	else \
-	  cat $(CHECKS_DIR)/xcheck_fault_eco/make.log; \
-	  echo "XCHECK-FAULT-ECO FAIL: the faulted copy stopped before the reset check judged it"; exit 1; \
-	fi
 
 # the copies of the latest stage, measured again for each row of the record
 .PHONY: check-replication-record

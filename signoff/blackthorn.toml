@@ -182,3 +182,8 @@ fails = "bench:run/test=rls,seed=3"
 [[fault]]
 patch = "tests/faults/engine_write_in_window.patch"
 fails = "bench:run/test=rls_review,seed=4"
+
+# release 1.1's own hazard: a flag that an inverse commit leaves set
+[[fault]]
+patch = "tests/faults/clipped_not_cleared.patch"
+fails = "bench:run/test=rls_review,seed=4"

@@ -786,6 +786,7 @@ package bt_checker_pkg;
       for (int n = 0; n < 6; n++) h.factor[n] = (n == 0 || n == 2 || n == 5) ? 4096 : 0;
       h.update_count = 0;
       h.skip_count = 0;
+      h.clipped = 0;
       h.request = 0;
       h.hold = 0;
       h.hold_armed = 0;
@@ -793,6 +794,7 @@ package bt_checker_pkg;
       h.last_capture = -1000;
       h.pending = 0;
       h.pending_skip = 0;
+      h.pending_clip = 0;
     endfunction
 
     function void drop_commit(Hypothesis h);
@@ -827,6 +829,7 @@ package bt_checker_pkg;
         h.factor = h.pending_factor;
         h.shadow_inv = h.pending_inv;
         h.update_count++;
+        if (h.pending_clip) h.clipped = 1;
       end
       h.pending = 0;
       h.pending_skip = 0;
@@ -853,6 +856,7 @@ package bt_checker_pkg;
         for (int n = 0; n < 6; n++) h.factor[n] = (n == 0 || n == 2 || n == 5) ? diagonal : 0;
         h.pending = 0;
         h.pending_skip = 0;
+        h.clipped = 0;
         h.hold = 1;
         h.hold_armed = 1;
         h.hold_end = -1;
@@ -911,11 +915,13 @@ package bt_checker_pkg;
       int factor_next [6];
       int inverse [9];
       bit skip;
+      bit clip;
       tile_ffe(window_ring[word % RING], ffe_table[h.ffe_at[word % 8]], RLS_TILE, y);
       for (int t = 0; t < 3; t++) level[t] = level_of(observed[word % RING][32 * t + 2 * RLS_TILE +: 2]);
-      rls_update(h.w, h.factor, y, level, h.target, h.floor, skip, w_next, factor_next, inverse);
+      rls_update(h.w, h.factor, y, level, h.target, h.floor, skip, w_next, factor_next, inverse, clip);
       h.pending = 1;
       h.pending_skip = skip;
+      h.pending_clip = clip;
       h.pending_lo = c + (skip ? 1 : 58);
       h.pending_hi = c + (skip ? 3 : 61);
       if (!skip) begin
@@ -1320,7 +1326,7 @@ package bt_checker_pkg;
     endfunction
 
     // core register values under one account after edge c
-    function void register_values(Hypothesis account, int addr, int c, output int values[4], output int count);
+    function void register_values(Hypothesis account, int addr, int c, output int values[8], output int count);
       Hypothesis h = account;
       bit landing;
       int n;
@@ -1345,14 +1351,17 @@ package bt_checker_pkg;
         bit busy_may = h.pending || (c - h.last_capture < BUSY_SPAN + 1);
         bit hold_now = h.held(c + 1);
         bit hold_before = h.held(c);
+        bit clip_may = landing && !h.pending_skip && h.pending_clip;
         count = 0;
-        for (int b = 0; b < 2; b++)
-          for (int hold = 0; hold < 2; hold++) begin
-            if (b == 1 && !busy_may) continue;
-            if (hold != hold_now && hold != hold_before && !(h.hold_armed && hold == 1)) continue;
-            values[count] = fixed | (hold << 1) | b;
-            count++;
-          end
+        for (int clip = 0; clip < 2; clip++)
+          for (int b = 0; b < 2; b++)
+            for (int hold = 0; hold < 2; hold++) begin
+              if (clip != h.clipped && !(clip == 1 && clip_may)) continue;
+              if (b == 1 && !busy_may) continue;
+              if (hold != hold_now && hold != hold_before && !(h.hold_armed && hold == 1)) continue;
+              values[count] = (clip << 4) | fixed | (hold << 1) | b;
+              count++;
+            end
       end else if (addr == ADDR_CORE_PERIOD) begin
         values[0] = h.period & 'hFFFF;
       end else if (addr >= ADDR_WEIGHT && addr <= ADDR_WEIGHT + 32) begin
@@ -1384,7 +1393,7 @@ package bt_checker_pkg;
         if (check_state[s] == 0 || c < check_lo[s] - 1) continue;
         if (check_state[s] == 1 || c <= check_hi[s] - 1)
           foreach (hypotheses[n]) begin
-            int values [4];
+            int values [8];
             int count;
             register_values(hypotheses[n], check_addr[s], c, values, count);
             for (int i = 0; i < count; i++) add_seen(hypotheses[n], s, values[i]);
@@ -1574,7 +1583,7 @@ package bt_checker_pkg;
       int word = addr & ~3;
       logic [31:0] value = '0;
       known = 1;
-      if (word == ADDR_ID) value = 32'h4254_0001;
+      if (word == ADDR_ID) value = 32'h4254_0002;
       else if (word == ADDR_CTRL) value = {31'b0, reg_en};
       else if (word == ADDR_STATUS) known = 0;
       else if (word == ADDR_PERIOD) value = {16'b0, reg_period};

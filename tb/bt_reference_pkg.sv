@@ -86,7 +86,7 @@ package bt_reference_pkg;
   function automatic void rls_update(input int w[9], input int factor[6], input int y[3], input int level[3],
                                      input int target[4], input int floor,
                                      output bit skip, output int w_next[9], output int factor_next[6],
-                                     output int inverse[9]);
+                                     output int inverse[9], output bit clip);
     longint energy;
     longint x[3], d[3], a[3], e[3], k[3], sf[3][3];
     longint g0, r, q;
@@ -95,6 +95,7 @@ package bt_reference_pkg;
     w_next = w;
     factor_next = factor;
     inverse = '{default: 0};
+    clip = 0;
     skip = energy < floor;
     if (skip) return;
 
@@ -155,8 +156,11 @@ package bt_reference_pkg;
     for (int t = 0; t < 3; t++) begin
       q = saturate(rne(e[t] * r, 16), 16);
       for (int c = 0; c < 3; c++) begin
+        longint rounded;
         w_next[3 * t + c] = int'(saturate(longint'(w[3 * t + c]) + rne(q * k[c], 13), 16));
-        inverse[3 * t + c] = int'(saturate(rne(w_next[3 * t + c], 4), MIX_COEF_BITS));
+        rounded = rne(w_next[3 * t + c], 4);
+        inverse[3 * t + c] = int'(saturate(rounded, MIX_COEF_BITS));
+        if (inverse[3 * t + c] != rounded) clip = 1;
       end
     end
     for (int i = 0; i < 3; i++)
@@ -188,10 +192,11 @@ package bt_reference_pkg;
     int w[9];
     int factor[6];
     int update_count, skip_count;
+    bit clipped;
     bit request, hold, hold_armed;
     int hold_end;
     int last_capture;
-    bit pending, pending_skip;
+    bit pending, pending_skip, pending_clip;
     int pending_lo, pending_hi;
     int pending_w[9];
     int pending_factor[6];
@@ -217,13 +222,13 @@ package bt_reference_pkg;
         if (commit_event[i] != other.commit_event[i] || commit_lo[i] != other.commit_lo[i] ||
             commit_hi[i] != other.commit_hi[i] || commit_may_lose[i] != other.commit_may_lose[i]) return 0;
       if (k0 != other.k0 || w != other.w || factor != other.factor) return 0;
-      if (update_count != other.update_count || skip_count != other.skip_count) return 0;
+      if (update_count != other.update_count || skip_count != other.skip_count || clipped != other.clipped) return 0;
       if (request != other.request || hold != other.hold || hold_armed != other.hold_armed) return 0;
       if (hold_end != other.hold_end || last_capture != other.last_capture) return 0;
       if (pending != other.pending || pending_skip != other.pending_skip) return 0;
       if (pending && (pending_lo != other.pending_lo || pending_hi != other.pending_hi ||
                       pending_w != other.pending_w || pending_factor != other.pending_factor ||
-                      pending_inv != other.pending_inv)) return 0;
+                      pending_inv != other.pending_inv || pending_clip != other.pending_clip)) return 0;
       return 1;
     endfunction
 
