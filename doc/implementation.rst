@@ -389,3 +389,130 @@ most 80 cells added, 60 removed and 10 resized, and at most 180 nets
 rerouted. The bound on nets was first 150 and was raised after run e01
 measured 175: the first prediction left out most of the existing nets
 that the clip detect reads. The configuration's comment gives the count.
+
+Release 1.2: power recovery
+---------------------------
+
+Release 1.2 is a new base-layer revision built by ``make`` from the
+sources, with release 1.1's function, release 1.0's pins and abstract, and
+every target of :doc:`specification` held. Its goal is the workload power
+at the top, tiles included: at most 92.5 mW, 10% below release 1.1's
+102.76 mW. Power is measured as sign-off measures it: the bench's
+``workload`` test on the final netlist with extracted parasitics, the
+``func`` mode at the signed-off period, the typical corner, glitches left
+out, each tile counted with its own run's figure.
+
+Measured power of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run w01 (``runs/w01_power_1_1.rst``) rebuilt release 1.1 from a clean
+checkout of ef8b451 and ran sign-off's power check on the tile and on the
+ECO's top. ``scripts/power_units.py`` shares the power of
+``power/instances.tsv`` out to units: each register goes to its unit by
+name, clock buffers and gates to the clock, and every other cell to the
+units of the registers and outputs that its output reaches, split
+equally.
+
+==================== ========= ========== =========
+figure, mW           top       tile       16 tiles
+==================== ========= ========== =========
+total                102.762   4.1715     66.744
+internal             20.330    2.2015     (macro)
+switching            15.431    1.9595     (macro)
+leakage              0.257     0.0105     (macro)
+clock                4.626     0.3491     (macro)
+sequential           14.548    0.9827     (macro)
+combinational        16.844    2.8397     (macro)
+==================== ========= ========== =========
+
+The top's own cells draw 36.02 mW, the tiles 66.74 mW (65%).
+
+=============================== ======== ========= =====================================
+unit of the top                 mW       registers of which, mW
+=============================== ======== ========= =====================================
+sixteen tiles                   66.744   -         4.1715 each
+distribution copies             22.910   3,215     registers 10.11, repair buffers 11.22,
+                                                   hold buffers 0.69, logic 0.56
+clock tree (buffers and gates)  4.630    -         internal 1.71, clock nets 2.92
+sample capture                  3.573    739       registers 1.77, repair buffers 0.65,
+                                                   hold buffers 0.50, logic 0.39
+RLS engine                      3.328    1,221     registers 1.86, logic 1.23
+register file                   0.491    713       registers 0.43 (hclk, 500 MHz)
+fec_out (the ``fec_data`` path) 0.436    -         port and repair buffers
+shadow set                      0.403    7,104     gated, loaded only on writes
+core control                    0.176    232
+swap control                    0.040    21
+=============================== ======== ========= =====================================
+
+The wires of the distribution are the switching power of the nets that
+the capture registers' multiplexers, the repair buffers and the copies
+drive: 9.68 mW of the copies' 22.91 and 1.34 mW of the capture's 3.57.
+The copies' own internal power is their largest part: an SLVT ``SDFHx1``
+copy draws 2.49 uW on the workload, an LVT one 1.91 uW, and the 508
+copies that setup repair made ``SDFHx4`` in SLVT 4.60 uW each.
+
+=============================== ======== ========= =====================================
+unit of one tile                mW       registers of which, mW
+=============================== ======== ========= =====================================
+inverse (mix)                   1.400    192       logic 0.86, registers 0.43
+FFE, components 0, 1 and 2      2.030    210       logic 1.23, registers 0.48,
+                                                   port buffers 0.32
+tile clock (buffers and gates)  0.350    -         internal 0.16, clock nets 0.19
+slicers                         0.255    6         logic 0.24
+coefficient flops               0.089    444       behind their gates
+valid and swap line             0.009    6
+=============================== ======== ========= =====================================
+
+Plan
+~~~~
+
+Each measure names the report line that calls for it, its predicted
+saving and its effect on timing and area, written before its first layout
+run. Glitches are not counted, so pipelining or balancing the datapath
+saves nothing that the figure shows.
+
+=== ================================================ ========= =====================================
+id  measure and the line that calls for it           predicted effect on timing and area
+=== ================================================ ========= =====================================
+M1  Power recovery by slack at the top              -2.5 mW   uses the spare setup slack of the
+    (``flow/power_recovery.tcl``): cells with                 copies and buffers; setup repair
+    setup slack above 50 ps go from SLVT to LVT,              takes back what the paths need; WNS
+    registers from x2-x4 to x1, then setup repair             kept at its margin, area about -1%,
+    mends. Lines: copies 10.11 mW, of which 2,520             SLVT share down from 30.6%
+    SLVT x1 at 2.49 uW and 508 SLVT x4 at 4.60 uW
+M2  Clock gates inferred by synthesis for registers -1.7 mW   about 60 gates; each enable must
+    that hold most cycles, in the RLS engine,                 reach its gate before the gate's
+    the register file and core control; the gates'            clock; registers lose their hold
+    test pins on ``scan_en``. Lines: engine                   multiplexers (area down); the tree
+    registers 1.86 mW, register file 0.43 mW, core            gets gated branches
+    control 0.17 mW, clock nets 2.92 mW
+M3  Smaller buffers in the tile's clock tree        -0.8 mW   (16 x -0.05) tile insertion delay
+    (``BUFx6f`` for ``BUFx12``). Line: tile clock             up, which the top's tree follows
+    0.35 mW, of which 0.16 internal to 40 ``BUFx12``
+M4  Synthesis of the tile with a price on           -1.6 mW   (16 x -0.1) the tile's logic is
+    switching, from the workload's activity.                  2.33 mW; area may grow
+    Line: tile logic 2.33 of 4.17 mW
+=== ================================================ ========= =====================================
+
+Considered and not planned, from the same numbers:
+
+* Operand isolation in the RLS engine while it is idle. The workload
+  captures every slot once the engine is on, and an update keeps it busy
+  57 to 61 of the 64 cycles, so isolation covers about a tenth of the
+  engine's 3.33 mW, for a change in its capture path.
+* Clock gating of the sample capture and the copies by ``adc_valid``. The
+  workload's samples are valid on every cycle (108.11 Gb/s), so the gates
+  would stay open; only the multiplexers (0.95 mW in all) would go, for a
+  gated tree of 3,955 registers across the die whose enable comes from a
+  pin with a 320 ps budget.
+* Shorter distribution wires. The trees already run as chains along the
+  tiles' snake order (sample 0 of component 0, bit 5: 340 um of wire for
+  its six registers); the wire is set by the samples' pins on the west
+  edge and the tiles that read them.
+* Threshold recovery in the tile: tried on the global route of the base
+  build, its 866 SLVT cells came back as 881 after setup repair (WNS 8 ps
+  there), so it gains nothing.
+
+The measures together predict about -6.6 mW, 96.2 mW, short of the goal
+of 92.5 mW by 3.7 mW: the distribution's wires and copies and the tiles'
+datapaths, which the function and the pins fix, are 80% of the total.

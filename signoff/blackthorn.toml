@@ -33,6 +33,14 @@ built = "build/blackthorn/views/blackthorn.lef"
 committed = "views/blackthorn_*.lib"
 built = "build/blackthorn/views/blackthorn_*.lib"
 
+# Release 1.2's power recovery: the workload power at the top, tiles
+# included, at most 92.5 mW, 10% below release 1.1's 102.76 mW. Set before
+# the plan's first layout run (doc/implementation.rst, Release 1.2), and it
+# stays as set.
+[[goal]]
+figure = "power_mw"
+max = 92.5
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

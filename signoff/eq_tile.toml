@@ -48,6 +48,14 @@ figure = "die_height_um"
 min = 49.4
 max = 49.42
 
+# Release 1.2's power recovery: the tile's predicted workload power, set
+# before the plan's first layout run (doc/implementation.rst, Release 1.2),
+# 4.1715 mW in release 1.1 less 0.05 (smaller clock buffers, M3) and 0.1
+# (synthesis with a price on switching, M4). It stays as set.
+[[goal]]
+figure = "power_mw"
+max = 4.02
+
 # planted faults, one hazard of the design each
 [[fault]]
 patch = "tests/faults/bank_reset_load.patch"
