@@ -19,8 +19,7 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 
-# Scan flops come from the layout's scan step. Clock gates stay usable, since
-# the RTL places its own and no gating is inferred.
+# Scan flops come from the layout's scan step. Clock gates stay usable.
 set_dont_use [concat $top_dont_use SDF*]
 set_tie_cells -high $tie_high -low $tie_low
 set_port_buffer BUFx2_ASAP7_75t_R
@@ -30,6 +29,12 @@ set_port_buffer BUFx2_ASAP7_75t_R
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
+
+# Registers that hold most cycles get clock gates in place of their hold
+# multiplexers: the RLS engine's state, the register file and core control.
+# The gate's test pin comes out tied low, and the layout's scan step puts it
+# on scan_en. Synchronizer stages keep their plain flops.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -except {*_sync.stage_*} u_engine.* u_regfile.* u_core_ctrl.*
 
 # Assertions serve simulation and the formal checks only.
 read_rtl -top blackthorn -ignore_assertions {*}$rtl_files
