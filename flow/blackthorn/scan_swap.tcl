@@ -55,6 +55,28 @@ foreach entry $kept {
 }
 close $report
 
+# Synthesis ties the test pin of the clock gates that it infers low. They
+# go to scan_en as the RTL's own gates do, so that shift clocks every
+# register behind them.
+set inferred 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test [$inst findITerm SE]
+  set net [$test getNet]
+  if {$net eq $scan_enable} continue
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    error "scan: clock gate [$inst getName] has its test pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+  }
+  $test disconnect
+  $test connect $scan_enable
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+  incr inferred
+}
+
 # clock gate test pins on scan_en
 set gates 0
 foreach inst [$block getInsts] {
@@ -65,7 +87,7 @@ foreach inst [$block getInsts] {
   }
   incr gates
 }
-puts "scan: $swapped flops swapped, [llength $kept] synchronizer flops kept plain, $gates clock gates on scan_en"
+puts "scan: $swapped flops swapped, [llength $kept] synchronizer flops kept plain, $gates clock gates on scan_en ($inferred from synthesis)"
 
 check_constraints {-no_clock -multiple_clock -loops -generated_clocks}
 save_stage 2_2_scan
