@@ -9,6 +9,13 @@ set_thread_count $::env(TILE_THREADS)
 
 # floorplan targets
 set target_utilization 0.58
+
+# Release 1.0's core, 179 rows of 891 sites, stays for every later netlist,
+# so that the abstract and the top's floorplan stay as they are. A netlist
+# whose plan fills it beyond 62% is refused.
+set core_rows 179
+set core_sites 891
+set target_utilization_max 0.62
 set growth_after_scan 0.12
 set aspect_ratio 1.0
 set core_margin 0.54

@@ -39,8 +39,13 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+# The outline is release 1.0's, which the top's floorplan and the abstract
+# keep. A netlist that plans to more than this core is refused.
+set rows $core_rows
+set sites $core_sites
+if {$core_area > $rows * $row_height * $sites * $site_width * $target_utilization_max / $target_utilization} {
+  error "floorplan: the netlist plans [format %.1f $core_area] um2 of core, over the fixed outline at [expr {100 * $target_utilization_max}]%"
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
