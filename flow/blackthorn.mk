@@ -104,7 +104,7 @@ $(TOP_STAMPS)/4_2_repair.stamp: top-stamps $(TOP_DIR)/4_1_cts.odb
 	  flow/blackthorn/regions.tcl flow/blackthorn/reports.tcl -- $(LAYOUT)
 
 $(TOP_STAMPS)/5_1_grt.stamp: top-stamps $(TOP_DIR)/4_2_repair.odb
-	@scripts/stamp.sh $@ $(TOP_DIR)/4_2_repair.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS) flow/blackthorn/global_route.tcl \
+	@scripts/stamp.sh $@ $(TOP_DIR)/4_2_repair.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS) flow/blackthorn/global_route.tcl flow/power_recovery.tcl \
 	  flow/blackthorn/regions.tcl flow/blackthorn/reports.tcl -- $(LAYOUT)
 
 $(TOP_STAMPS)/5_2_route.stamp: top-stamps $(TOP_DIR)/5_1_grt.odb

@@ -29,6 +29,23 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 5_1_grt.congestion_repair.rpt]
 check_placement -verbose
 
+# Power recovery: cells with more setup slack than this (ps) go from SLVT
+# to LVT and registers to x1, and setup repair takes back what the paths
+# need. The copies' SLVT x4 registers draw 4.6 uW on the workload against
+# 1.9 for an LVT x1.
+set recovery_slack 50
+source flow/power_recovery.tcl
+estimate_parasitics -global_routing
+recover_power_by_slack $recovery_slack
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin
+set_dont_use [concat $top_dont_use $hold_dont_use]
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_dont_use
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file 5_1_grt.congestion_recovery.rpt]
+check_placement -verbose
+
 global_connect
 check_supplies
 estimate_parasitics -global_routing
