@@ -353,3 +353,78 @@ steps are those of ``rls_review`` in the ECO's testbench.
        then 1 only with the next UPDATE_COUNT); model
        ``test_limit_write_that_does_not_clip`` and
        ``test_cleared_by_an_inverse_commit``: pass
+
+Release 1.2 review
+------------------
+
+The power plan of release 1.2 (:doc:`implementation`, Release 1.2: power
+recovery) was reviewed before its first RTL or clock-structure change,
+from the requirements, the specification and the plan. Its findings are
+numbered P1 to P5. The reviewer worked short synthesis and timing trials on
+release 1.1's routed top and on the tile's synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - M4: the tile's floorplan derived its core from the netlist. A
+       power-weighted synthesis at weight 1 grew the netlist by 3%, which
+       gave a 49.788 x 50.22 um tile, a top over the specification's die
+       area, and an abstract unlike release 1.0's.
+     - high
+     - The tile's core is fixed at release 1.0's 179 rows of 891 sites,
+       and a netlist whose plan fills it beyond 62% is refused. The power
+       weight is 0.2, which grows the netlist by 0.56% and plans the core
+       to 58.3% against the 58% target.
+     - tile floorplan check (planned 58.3%, pass) and sign-off's
+       ``rebuilt`` check of the abstract, attempt 3 (``runs/w04_attempt_3.rst``)
+   * - P2
+     - M3 had already been measured on one tile layout at 4.2383 mW against
+       4.1715 (87 clock buffers for 38), yet the plan counted -0.8 mW for
+       it and the tile's goal of 4.02 mW rested on it. Without M3 the plan
+       gives 4.07 mW.
+     - medium
+     - M3 is dropped. The tile's goal stays as it was set; a miss is
+       listed in ``signoff/pending`` with its figure and cause.
+     - run w01 (probe), attempts 1 to 3
+   * - P3
+     - M2: synthesis inferred 238 gates for 1,153 bits, not about 60, none
+       in core control, and the engine's ``w`` and ``s`` keep their
+       multiplexers because their enable reads ``commit_sel[1]`` through a
+       crossing under a timing exception. The gated bits drew 1.07 mW in
+       w01, so M2 saves at most about 1.1 mW, not 1.7.
+     - low
+     - The prediction is -1.0 mW.
+     - attempt 2 (``runs/w03_attempt_2.rst``)
+   * - P4
+     - M1 moved two synchronizer second stages
+       (``u_core_ctrl.u_commit_req_sync.stage_2``, ``u_reset_sync.stage_2``)
+       from SLVT to LVT, which slows their resolution.
+     - low
+     - Power recovery leaves synchronizer stages alone.
+     - attempt 3's database: both stages keep their threshold
+   * - P5
+     - The top's scan step stops on a clock gate whose test pin is off
+       ``scan_en``, and synthesis ties the test pin of every gate that it
+       infers low.
+     - medium
+     - The scan step moves those test pins from the tie cell to
+       ``scan_en`` before it checks every gate.
+     - scan step of attempts 2 and 3 (287 gates on ``scan_en``, 238 from
+       synthesis); scan shift through every chain (``make checks``)
+
+The review also worked these cases through without a fault: shift with
+``scan_en`` high opens every inferred gate; in capture a gated register
+loads exactly when its enable is 1, as the RTL's ``if`` does; each gated
+register with a synchronous reset has the reset in its gate's enable, so
+it loads on every edge in reset and on the first edge after release; no
+inferred gate takes an enable from the other clock without a synchronizer;
+no gate sits in the swap control, the shadow sets or the tiles' banks;
+M1's moves keep every copy's connections, so no register drives more
+than one tile; and M1 only lowers the SLVT share.

@@ -494,6 +494,37 @@ M4  Synthesis of the tile with a price on           -1.6 mW   (16 x -0.1) the ti
     Line: tile logic 2.33 of 4.17 mW
 === ================================================ ========= =====================================
 
+After the review of the plan (:doc:`design_review`, Release 1.2 review),
+three rows changed before the attempts that use them, and one measure was
+added before its first layout run:
+
+=== ========================================================= ===========
+id  change                                                    predicted
+=== ========================================================= ===========
+M2  Synthesis infers 238 gates for 1,153 bits (80 on core_clk -1.0 mW
+    for 451 engine bits, 158 on hclk for 702 register-file
+    bits, none in core control); the engine's ``w`` and ``s``
+    keep their multiplexers, since their enable reads a
+    crossing under a timing exception. The gated bits drew
+    1.07 mW in w01, which bounds the saving.
+M3  Measured before the plan on one tile layout: 4.2383 mW    +1.1 mW,
+    against 4.1715 (87 clock buffers for 38). Dropped.        dropped
+M4  The tile's outline is fixed at release 1.0's 179 rows of  -1.4 mW
+    891 sites, since the floorplan derived it from the        (16 x
+    netlist and a larger netlist grew it. A power weight of    -0.09)
+    0.2 grows the netlist by 0.56%, which plans the core to
+    58.3% against the 58% target (a weight of 1 grew it by
+    3%, to 59.7%). One tile layout at 0.2 measured 4.0817 mW.
+M5  Power recovery also takes repair buffers one size down    -0.5 mW
+    where their slack allows (``buffers_down``), then setup
+    repair. Line: repair buffers 12.64 mW, 3.58 of it their
+    own; on the base build's global route ``BUFx12f`` went
+    from 499 to 287 and ``BUFx6f`` from 1,312 to 1,093.
+=== ========================================================= ===========
+
+The attempts add measures one after another: attempt 1 is M1, attempt 2
+adds M2, attempt 3 adds M4 and M5.
+
 Considered and not planned, from the same numbers:
 
 * Operand isolation in the RLS engine while it is idle. The workload
@@ -513,6 +544,36 @@ Considered and not planned, from the same numbers:
   build, its 866 SLVT cells came back as 881 after setup repair (WNS 8 ps
   there), so it gains nothing.
 
-The measures together predict about -6.6 mW, 96.2 mW, short of the goal
-of 92.5 mW by 3.7 mW: the distribution's wires and copies and the tiles'
-datapaths, which the function and the pins fix, are 80% of the total.
+The measures as first planned predicted about -6.6 mW, 96.2 mW. After the
+review's corrections (M3 dropped, M2 at -1.0, M4 measured on a tile, M5
+added) they predict -5.4 mW, about 97.4 mW, which misses the goal of
+92.5 mW by about 5 mW. The distribution's wires and copies and the tiles'
+datapaths, which the function, the pins and the replication rule fix, are
+80% of the total.
+
+Attempts
+~~~~~~~~
+
+Each attempt went to the final database and had sign-off's power check.
+The totals add sixteen tiles at their own run's figure.
+
+========= ============================== ========= ========= ========= ======
+attempt   measures                       predicted measured  total, mW record
+========= ============================== ========= ========= ========= ======
+base      release 1.1's function,        -         -         103.16    w02
+          rebuilt as a base layer
+1         M1                             -2.5      -2.99     100.17    w02
+2         M1, M2                         -1.0      -1.04     99.13     w03
+3         M1, M2, M4, M5                 -1.9      +0.60     99.73     w04
+3b        M1, M2, M4                     -1.4      +0.45     99.58     w04
+========= ============================== ========= ========= ========= ======
+
+M1 and M2 saved what was predicted. M4 saved its -1.44 mW in the tiles,
+but the top drew 1.9 mW more in attempts 3 and 3b than in attempt 2, in
+its clock tree and copies, with no change in the tile's or the top's clock
+latency. The top's layout moves by about 1 mW from one synthesized netlist
+to the next, and the tile's new timing views change the top's synthesis.
+M5 gained 0.15 mW and raised the SLVT share, so it was dropped. Release
+1.2 keeps attempt 3b's configuration, which holds every review fix, at
+99.58 mW, 3.1% below release 1.1. The goal of 92.5 mW is not met and
+stands in ``signoff/pending`` with what limits it.
