@@ -379,11 +379,13 @@ release 1.1's routed top and on the tile's synthesis.
        area, and an abstract unlike release 1.0's.
      - high
      - The tile's core is fixed at release 1.0's 179 rows of 891 sites,
-       and a netlist whose plan fills it beyond 62% is refused. The power
-       weight is 0.2, which grows the netlist by 0.56% and plans the core
-       to 58.3% against the 58% target.
-     - tile floorplan check (planned 58.3%, pass) and sign-off's
-       ``rebuilt`` check of the abstract, attempt 3 (``runs/w04_attempt_3.rst``)
+       and a netlist whose plan fills it beyond 62% is refused. At a
+       weight of 0.2 the netlist grew by 0.56% and planned the core to
+       58.3%, but the tile's pins moved with the netlist, so M4 was taken
+       back and the tile is release 1.1's.
+     - tile floorplan check (58.3% with M4, 58.0% without, pass);
+       attempt 3 (``runs/w04_attempt_3.rst``); the tile's final DEF equal
+       to release 1.1's (``runs/s04_signoff_1_2.rst``)
    * - P2
      - M3 had already been measured on one tile layout at 4.2383 mW against
        4.1715 (87 clock buffers for 38), yet the plan counted -0.8 mW for

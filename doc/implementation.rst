@@ -573,7 +573,9 @@ but the top drew 1.9 mW more in attempts 3 and 3b than in attempt 2, in
 its clock tree and copies, with no change in the tile's or the top's clock
 latency. The top's layout moves by about 1 mW from one synthesized netlist
 to the next, and the tile's new timing views change the top's synthesis.
-M5 gained 0.15 mW and raised the SLVT share, so it was dropped. Release
-1.2 keeps attempt 3b's configuration, which holds every review fix, at
-99.58 mW, 3.1% below release 1.1. The goal of 92.5 mW is not met and
-stands in ``signoff/pending`` with what limits it.
+M5 gained 0.15 mW and raised the SLVT share, so it was dropped. M4 moved
+the tile's pins, since the layout places them by the netlist, so it was
+taken back as well. Release 1.2 is attempt 2's configuration with the fix
+of P4: M1 and M2 on release 1.1's tile. Its sign-off run s04
+(``runs/s04_signoff_1_2.rst``) gives its figures. The goal of 92.5 mW is not
+met and stands in ``signoff/pending`` with what limits it.

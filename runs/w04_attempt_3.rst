@@ -52,8 +52,12 @@ synthesis, and with it placement, the clock tree and the recovery. The
 base build and release 1.1's ECO differed by 0.41 mW in the clock alone
 for the same reason (run w02).
 
-The configuration of attempt 3b (M1 with P4, M2, M4) is kept for release
-1.2, at 99.58 mW: every review finding is fixed in it, and it is the best
-measured build that holds them. Attempt 2 measured 0.45 mW less, but
-without the fix of P4 and with the tile of release 1.1. The goal of
-92.5 mW is missed by 7.1 mW, and the tile's goal of 4.02 mW by 0.06 mW.
+Attempt 3b's configuration (M1 with P4, M2, M4) was built again from the
+sources at 983c38f and gave the same top and tile, byte for byte. Its
+tile's abstract, however, has its pins in other places than release 1.0's
+tile: the layout places the tile's pins by its netlist, and the
+power-weighted netlist moved them. The specification's pins hold at both
+levels, so M4 was taken back (958bc16, 73bcebe), and release 1.2 is
+attempt 2's configuration with the fix of P4: M1 and M2 on release 1.1's
+tile, which the build gives byte for byte. Its sign-off run is s04
+(``runs/s04_signoff_1_2.rst``).
