@@ -684,15 +684,15 @@ def evaluate(design, signatures, cells=None, nets=None):
     return values
 
 
+# The comparison holds scan_en at 0, as for the registers' SE pins, so a
+# gate's test pin counts as 0. Synthesis ties the test pin of a gate that it
+# infers low, and the scan step puts it on scan_en.
 def enable_of(design, gates, values, mask):
     enable = mask
     for gate in gates:
         roles = design.models[gate].gate_roles
         pins = design.pins[gate]
-        value = values[pins[roles["enable"]]]
-        if "test" in roles and roles["test"] in pins:
-            value |= values[pins[roles["test"]]]
-        enable &= value
+        enable &= values[pins[roles["enable"]]]
     return enable
 
 
