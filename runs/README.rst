@@ -319,3 +319,58 @@ run that decided something has a record beside this table.
      - 0
      - 7,987
      - :doc:`r03_release_1_1`
+   * - w01
+     - ef8b451
+     - both, ECO
+     - release 1.1's power by unit: power checks alone on the rebuilt tile and ECO top, 102.762 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`w01_power_1_1`
+   * - w02
+     - 2d3746d and M1 as in 983c38f
+     - blackthorn
+     - attempt 1 (power recovery by slack, M1) to the final database and the power check: top's own 33.43 mW, 100.17 with tiles
+     - +33.2
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 8,119
+     - :doc:`w02_attempt_1`
+   * - w03
+     - w02 and M2 as in 4e5e204, 35ec236
+     - blackthorn
+     - attempt 2 (M1 and inferred clock gates, M2): 32.38 mW, 99.13 with tiles
+     - +28.7
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 7,839
+     - :doc:`w03_attempt_2`
+   * - w04
+     - w03, M4 (dadfda4), M5; 3b rebuilt at 983c38f
+     - both
+     - attempts 3 and 3b (power-weighted tile M4, buffers down M5): 99.73 and 99.58 mW; M5 dropped, M4 taken back as it moved the tile's pins
+     - +30.0
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 8,043
+     - :doc:`w04_attempt_3`
+   * - e02
+     - b0fb4e4
+     - blackthorn
+     - the ECO stage on release 1.2's routed top with a trial patch: 3 cells added, none moved, 0 violations
+     - +27.1
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`e02_eco_trial`
