@@ -444,3 +444,71 @@ Not checked
   checked because ASAP7 gives no limits.
 * Crosstalk from the chip's wiring beside or over the block and the PLL's
   isolation by the keep-out were not analysed.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new build from the sources with release 1.1's function
+and lower power (:doc:`implementation`, Release 1.2: power recovery). For
+the chip, nothing changes at the pins: the abstract ``views/blackthorn.lef``
+is release 1.0's, byte for byte, and the tiles are release 1.1's. What
+changes is inside the top:
+
+* The top's registers in the RLS engine, the register file and core
+  control that hold most cycles sit behind 238 clock gates that synthesis
+  inferred. Their test pins are on ``scan_en``, so scan is as before: 48
+  chains, the longest 836 flops.
+* Cells with spare setup slack were moved from SLVT to LVT and registers
+  to x1. The SLVT share of the top fell from 30.5% to 26.6%.
+* The clock tree was built again. The mean register clock arrivals, from
+  which the port budgets count (``blackthorn_*_arrival.txt``), moved:
+
+  ========= ============== ==============
+  corner    1.1 core_clk   1.2 core_clk
+  ========= ============== ==============
+  SS        411.0 ps       372.7 ps
+  TT        -              291.3 ps
+  FF        273.0 ps       245.0 ps
+  ========= ============== ==============
+
+  ``hclk`` reads 106.8 ps at SS (1.1: 99.4 ps). The chip's registers that
+  launch the samples and capture the decisions must be clocked at the new
+  mean arrival, which is 38.3 ps earlier at SS than in 1.1.
+
+* The timing models are new (``views/blackthorn_{SS,TT,FF}.lib``). Their
+  slack against the port budgets, from ``make top-views-timing``, without
+  derates:
+
+  ============ ============== ============== ============== ==============
+  group        setup SS (ps)  hold SS (ps)   setup FF (ps)  hold FF (ps)
+  ============ ============== ============== ============== ==============
+  adc_data     72.6           59.3           242.3          24.4
+  adc_valid    65.0           57.5           196.2          33.9
+  ahb inputs   385.3          13.4           682.6          4.8
+  hresetn      357.6          72.3           414.3          36.1
+  fec_data     63.9           88.9           231.2          33.7
+  fec_valid    153.9          192.0          306.6          94.7
+  ahb outputs  202.1          82.9           414.3          39.2
+  ============ ============== ============== ============== ==============
+
+  As in 1.0, the models cannot carry the reset synchronizer's cut hold
+  check, so ``core_rst_n`` reads a negative hold in them (-26.0 ps at SS);
+  sign-off times the synchronizer's way with its exception and passes.
+
+Power and timing of 1.2 against 1.1, from sign-off (runs s04 and r03/w01):
+
+=================================== ============== ==============
+figure                              1.1            1.2
+=================================== ============== ==============
+power, workload, tiles included     102.76 mW      98.94 mW
+top's own cells                     36.02 mW       32.20 mW
+setup slack at SS                   +22.1 ps       +25.7 ps
+hold slack at FF                    +9.4 ps        +9.5 ps
+IR drop                             2.10%          2.02%
+port-register skew                  -              17.4 ps
+cells placed, top                   43,832         39,796
+=================================== ============== ==============
+
+``make handoff`` writes 1.2's views to ``build/handoff``. Release 1.1's
+views are rebuilt from its commit, ef8b451, and 1.0's from 8626702.
+Release 1.2 is not signed off: its power goal is open (README, Open items).

@@ -1,6 +1,43 @@
 Blackthorn-SVR release notes
 ============================
 
+Release 1.2 (not signed off)
+----------------------------
+
+Release 1.2 is a power recovery, built by ``make`` from the sources at
+73bcebe with release 1.1's function bit for bit (its ECO's patches are now
+in the sources), release 1.0's pins and abstract, and release 1.1's tile.
+Sign-off of that build ends SIGNOFF OPEN at both levels: every check
+passes but the power goals, which stand in ``signoff/pending`` (run s04,
+``runs/s04_signoff_1_2.rst``). The release run was not made, since it
+admits nothing open. Release 1.1 remains the signed-off release.
+
+* The top's synthesis infers 238 clock gates for registers that hold most
+  cycles in the RLS engine, the register file and core control; the scan
+  step puts their test pins on ``scan_en``.
+* After the global route's repairs, cells with more than 50 ps of setup
+  slack move from SLVT to LVT and registers from x2-x4 to x1, and setup
+  repair takes back what the paths need.
+* The tile's core is fixed at release 1.0's outline.
+
+================================== ============================= ============== ==============
+item                               specification                 release 1.2    release 1.1
+================================== ============================= ============== ==============
+power, sustained workload          goal 92.5 mW                  98.94 mW       102.76 mW
+throughput                         at least 108 Gb/s             108.11 Gb/s    108.11 Gb/s
+latency                            at most 14 cycles             5 cycles       5 cycles
+top setup at SS / hold at FF       at least 0                    +25.7 / +9.5   +22.1 / +9.4
+static IR drop                     top 2.5%                      2.02%          2.10%
+SLVT share, top                    at most 35%                   26.6%          30.5%
+cells placed, top                  -                             39,796         43,832
+================================== ============================= ============== ==============
+
+For the chip the pins are unchanged; the mean register clock arrivals and
+the timing models are new (:doc:`integration`, Release 1.2). Known limits
+beyond 1.1's: the power goal of 92.5 mW and the tile's predicted 4.02 mW
+are not met, and the top's power moves by about 1 mW from one layout to
+the next (:doc:`implementation`, Release 1.2).
+
 Release 1.1
 -----------
 

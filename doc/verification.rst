@@ -272,3 +272,26 @@ ID 0x42540002 and CLIPPED 0. With the flag's reset taken out
 bit 4, and the patched check fails on release 1.0's RTL, on ID. As in release 1.0, the
 testbench does not exercise scan, so the new flop's place in its chain is
 left to the scan check of the ECO's layout.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no RTL, so the testbench (locked at release 1.1's
+content), the model and the planted faults judge the same function. What
+changes is the netlist: the top's synthesis turns the hold multiplexers of
+1,153 register bits into 238 clock gates. Sign-off's equivalence, rtl and
+gate-level simulation checks passed on that netlist (run s04), and so did
+the scan check, which shifts every chain with ``scan_en`` high, where every
+inferred gate is open, and compares four capture cycles with the RTL. The
+four-state reset check runs on the RTL and does not see the inferred gates;
+a gated register with a synchronous reset has the reset in its gate's
+enable, which the review worked through (:doc:`design_review`, Release
+1.2 review). Mutants and coverage read as in 1.1: the top 30 of 30 and 19
+of 20 with the survivor at ``rtl/rls_engine.sv`` line 632, 99.3% of lines
+and 98.4% of branches; the tile 100%. No clock-enable mutant survives,
+since the RTL has no new enable.
+
+``scripts/power_units.py`` reads a sign-off run's power report and shares
+it out to units (:doc:`implementation`, Release 1.2). It fails on a unit
+file that leaves a register without a unit, as it did on a file without
+the RLS engine's line (run w01).

@@ -374,3 +374,25 @@ run that decided something has a record beside this table.
      - 0
      - -
      - :doc:`e02_eco_trial`
+   * - s04
+     - 73bcebe, views a6ae4a6
+     - both
+     - release 1.2's build in an empty folder, sign-off of both levels (the top with ``--record``) and the own checks: SIGNOFF OPEN at both levels on the power goals only, 98.94 mW
+     - +25.7
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 7,564
+     - :doc:`s04_signoff_1_2`
+   * - ci06
+     - 4fe013f
+     - both
+     - CI on a clean clone, 24.2 minutes beside s04
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci06_clean_clone`

@@ -1,38 +1,21 @@
 name,figure,value
 blackthorn,bench_aligned_swaps,81
-blackthorn,bench_cycles,9958
+blackthorn,bench_cycles,9990
 blackthorn,bench_latency_cycles,5
 blackthorn,bench_throughput_gbps,108.108
-blackthorn,cell_area_um2,7983.89
+blackthorn,cell_area_um2,7563.68
 blackthorn,core_area_um2,71646.3
 blackthorn,die_area_um2,71646.3
-blackthorn,excepted_endpoints,30778
+blackthorn,excepted_endpoints,30782
 blackthorn,exceptions,15
-blackthorn,hold_slack_ns,0.009372
+blackthorn,hold_slack_ns,0.009533
 blackthorn,max_delays_ns,12.888
 blackthorn,period_ns,0.888
-blackthorn,power_mw,102.761
-blackthorn,setup_slack_ns,0.023843
-blackthorn,synth_cells,23476
-blackthorn,timed_endpoints,74038
-blackthorn,wire_length_um,1.01155e+06
-blackthorn_eco1,bench_aligned_swaps,81
-blackthorn_eco1,bench_cycles,9990
-blackthorn_eco1,bench_latency_cycles,5
-blackthorn_eco1,bench_throughput_gbps,108.108
-blackthorn_eco1,cell_area_um2,7987.11
-blackthorn_eco1,core_area_um2,71646.3
-blackthorn_eco1,die_area_um2,71646.3
-blackthorn_eco1,excepted_endpoints,30782
-blackthorn_eco1,exceptions,15
-blackthorn_eco1,hold_slack_ns,0.009372
-blackthorn_eco1,max_delays_ns,12.888
-blackthorn_eco1,period_ns,0.888
-blackthorn_eco1,power_mw,102.762
-blackthorn_eco1,setup_slack_ns,0.022144
-blackthorn_eco1,synth_cells,23510
-blackthorn_eco1,timed_endpoints,74042
-blackthorn_eco1,wire_length_um,1.01193e+06
+blackthorn,power_mw,98.941
+blackthorn,setup_slack_ns,0.025675
+blackthorn,synth_cells,21089
+blackthorn,timed_endpoints,74518
+blackthorn,wire_length_um,1.00361e+06
 eq_tile,bench_cycles,19483
 eq_tile,bench_latency_cycles,4
 eq_tile,bench_throughput_gbps,6.757
