@@ -360,8 +360,9 @@ Release 1.2 review
 The power plan of release 1.2 (:doc:`implementation`, Release 1.2: power
 recovery) was reviewed before its first RTL or clock-structure change,
 from the requirements, the specification and the plan. Its findings are
-numbered P1 to P5. The reviewer worked short synthesis and timing trials on
-release 1.1's routed top and on the tile's synthesis.
+numbered P1 to P5, and P6 was found later by the build. The reviewer
+worked short synthesis and timing trials on release 1.1's routed top and
+on the tile's synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -420,6 +421,14 @@ release 1.1's routed top and on the tile's synthesis.
        ``scan_en`` before it checks every gate.
      - scan step of attempts 2 and 3 (287 gates on ``scan_en``, 238 from
        synthesis); scan shift through every chain (``make checks``)
+   * - P6
+     - Found after the review, by comparing the tile's built abstract with
+       release 1.1's: M4's netlist moved the tile's pins, because the layout
+       places them by the netlist, so the tile's pins were no longer
+       release 1.0's.
+     - high
+     - M4 was taken back, and the tile is release 1.1's, byte for byte.
+     - run s04 (the tile's final DEF and netlist equal release 1.1's)
 
 The review also worked these cases through without a fault: shift with
 ``scan_en`` high opens every inferred gate; in capture a gated register
