@@ -471,56 +471,52 @@ saving and its effect on timing and area, written before its first layout
 run. Glitches are not counted, so pipelining or balancing the datapath
 saves nothing that the figure shows.
 
-=== ================================================ ========= =====================================
-id  measure and the line that calls for it           predicted effect on timing and area
-=== ================================================ ========= =====================================
-M1  Power recovery by slack at the top              -2.5 mW   uses the spare setup slack of the
-    (``flow/power_recovery.tcl``): cells with                 copies and buffers; setup repair
-    setup slack above 50 ps go from SLVT to LVT,              takes back what the paths need; WNS
-    registers from x2-x4 to x1, then setup repair             kept at its margin, area about -1%,
-    mends. Lines: copies 10.11 mW, of which 2,520             SLVT share down from 30.6%
-    SLVT x1 at 2.49 uW and 508 SLVT x4 at 4.60 uW
-M2  Clock gates inferred by synthesis for registers -1.7 mW   about 60 gates; each enable must
-    that hold most cycles, in the RLS engine,                 reach its gate before the gate's
-    the register file and core control; the gates'            clock; registers lose their hold
-    test pins on ``scan_en``. Lines: engine                   multiplexers (area down); the tree
-    registers 1.86 mW, register file 0.43 mW, core            gets gated branches
-    control 0.17 mW, clock nets 2.92 mW
-M3  Smaller buffers in the tile's clock tree        -0.8 mW   (16 x -0.05) tile insertion delay
-    (``BUFx6f`` for ``BUFx12``). Line: tile clock             up, which the top's tree follows
-    0.35 mW, of which 0.16 internal to 40 ``BUFx12``
-M4  Synthesis of the tile with a price on           -1.6 mW   (16 x -0.1) the tile's logic is
-    switching, from the workload's activity.                  2.33 mW; area may grow
-    Line: tile logic 2.33 of 4.17 mW
-=== ================================================ ========= =====================================
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - measure and the line that calls for it
+     - predicted
+     - effect on timing and area
+   * - M1
+     - Power recovery by slack at the top (``flow/power_recovery.tcl``): cells with setup slack above 50 ps go from SLVT to LVT, registers from x2-x4 to x1, then setup repair mends. Lines: copies 10.11 mW, of which 2,520 SLVT x1 at 2.49 uW and 508 SLVT x4 at 4.60 uW
+     - -2.5 mW
+     - uses the spare setup slack of the copies and buffers; setup repair takes back what the paths need; WNS kept at its margin, area about -1%, SLVT share down from 30.6%
+   * - M2
+     - Clock gates inferred by synthesis for registers that hold most cycles, in the RLS engine, the register file and core control; the gates' test pins on ``scan_en``. Lines: engine registers 1.86 mW, register file 0.43 mW, core control 0.17 mW, clock nets 2.92 mW
+     - -1.7 mW
+     - about 60 gates; each enable must reach its gate before the gate's clock; registers lose their hold multiplexers (area down); the tree gets gated branches
+   * - M3
+     - Smaller buffers in the tile's clock tree (``BUFx6f`` for ``BUFx12``). Line: tile clock 0.35 mW, of which 0.16 internal to 40 ``BUFx12``
+     - -0.8 mW
+     - (16 x -0.05) tile insertion delay up, which the top's tree follows
+   * - M4
+     - Synthesis of the tile with a price on switching, from the workload's activity. Line: tile logic 2.33 of 4.17 mW
+     - -1.6 mW
+     - (16 x -0.1) the tile's logic is 2.33 mW; area may grow
 
 After the review of the plan (:doc:`design_review`, Release 1.2 review),
 three rows changed before the attempts that use them, and one measure was
 added before its first layout run:
 
-=== ========================================================= ===========
-id  change                                                    predicted
-=== ========================================================= ===========
-M2  Synthesis infers 238 gates for 1,153 bits (80 on core_clk -1.0 mW
-    for 451 engine bits, 158 on hclk for 702 register-file
-    bits, none in core control); the engine's ``w`` and ``s``
-    keep their multiplexers, since their enable reads a
-    crossing under a timing exception. The gated bits drew
-    1.07 mW in w01, which bounds the saving.
-M3  Measured before the plan on one tile layout: 4.2383 mW    +1.1 mW,
-    against 4.1715 (87 clock buffers for 38). Dropped.        dropped
-M4  The tile's outline is fixed at release 1.0's 179 rows of  -1.4 mW
-    891 sites, since the floorplan derived it from the        (16 x
-    netlist and a larger netlist grew it. A power weight of    -0.09)
-    0.2 grows the netlist by 0.56%, which plans the core to
-    58.3% against the 58% target (a weight of 1 grew it by
-    3%, to 59.7%). One tile layout at 0.2 measured 4.0817 mW.
-M5  Power recovery also takes repair buffers one size down    -0.5 mW
-    where their slack allows (``buffers_down``), then setup
-    repair. Line: repair buffers 12.64 mW, 3.58 of it their
-    own; on the base build's global route ``BUFx12f`` went
-    from 499 to 287 and ``BUFx6f`` from 1,312 to 1,093.
-=== ========================================================= ===========
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - change
+     - predicted
+   * - M2
+     - Synthesis infers 238 gates for 1,153 bits (80 on core_clk for 451 engine bits, 158 on hclk for 702 register-file bits, none in core control); the engine's ``w`` and ``s`` keep their multiplexers, since their enable reads a crossing under a timing exception. The gated bits drew 1.07 mW in w01, which bounds the saving.
+     - -1.0 mW
+   * - M3
+     - Measured before the plan on one tile layout: 4.2383 mW against 4.1715 (87 clock buffers for 38). Dropped.
+     - +1.1 mW, dropped
+   * - M4
+     - The tile's outline is fixed at release 1.0's 179 rows of 891 sites, since the floorplan derived it from the netlist and a larger netlist grew it. A power weight of 0.2 grows the netlist by 0.56%, which plans the core to 58.3% against the 58% target (a weight of 1 grew it by 3%, to 59.7%). One tile layout at 0.2 measured 4.0817 mW.
+     - -1.4 mW (16 x -0.09)
+   * - M5
+     - Power recovery also takes repair buffers one size down where their slack allows (``buffers_down``), then setup repair. Line: repair buffers 12.64 mW, 3.58 of it their own; on the base build's global route ``BUFx12f`` went from 499 to 287 and ``BUFx6f`` from 1,312 to 1,093.
+     - -0.5 mW
 
 The attempts add measures one after another: attempt 1 is M1, attempt 2
 adds M2, attempt 3 adds M4 and M5.

@@ -34,35 +34,113 @@ The tile's final DEF and netlist equal release 1.1's (rebuilt at ef8b451
 in run w01), and the top's abstract equals release 1.0's
 ``views/blackthorn.lef``.
 
-=================================== ============ ============ ==========
-figure                              release 1.1  release 1.2  change
-=================================== ============ ============ ==========
-power, workload (mW)                102.762      98.941       -3.72%
-top's own cells (mW)                36.018       32.197       -3.821
-internal / switching / leakage (mW) 20.33 / 15.43 / 0.257  17.12 / 14.93 / 0.154
-clock (mW)                          4.626        5.197        +0.571
-sequential (mW)                     14.548       11.449       -3.099
-combinational (mW)                  16.844       15.551       -1.293
-distribution copies (mW)            22.910       19.664       -3.246
-sample capture (mW)                 3.573        3.469        -0.104
-RLS engine (mW)                     3.328        2.665        -0.663
-register file (mW)                  0.491        0.110        -0.381
-tile (mW)                           4.1715       4.1715       0
-setup slack at SS (ps)              +22.1        +25.7
-hold slack at FF (ps)               +9.4         +9.5
-flat setup SS / hold SS / hold FF   +21.9 / +22.4 / +9.2  +21.9 / +26.4 / +7.0
-stage balance (ps)                  17.1         17.1
-clock skew / port skew (ps)         -            28.2 / 17.4
-IR drop (%)                         2.10         2.02
-SLVT share, top                     30.5%        26.6%
-cells placed, top                   43,832       39,796
-cells, all levels                   -            146,479
-cell area, top (um2)                7,983.9      7,563.7
-wire length, top (um)               1,011,550    1,003,608
-throughput / latency                108.11 Gb/s, 5   108.11 Gb/s, 5
-swaps aligned                       81 of 81     81 of 81
-mutants (all / control), coverage   30/30, 19/20, 99.3% / 98.4%  same
-=================================== ============ ============ ==========
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+     - change
+   * - power, workload (mW)
+     - 102.762
+     - 98.941
+     - -3.72%
+   * - top's own cells (mW)
+     - 36.018
+     - 32.197
+     - -3.821
+   * - internal / switching / leakage (mW)
+     - 20.33 / 15.43 / 0.257
+     - 17.12 / 14.93 / 0.154
+     - 
+   * - clock (mW)
+     - 4.626
+     - 5.197
+     - +0.571
+   * - sequential (mW)
+     - 14.548
+     - 11.449
+     - -3.099
+   * - combinational (mW)
+     - 16.844
+     - 15.551
+     - -1.293
+   * - distribution copies (mW)
+     - 22.910
+     - 19.664
+     - -3.246
+   * - sample capture (mW)
+     - 3.573
+     - 3.469
+     - -0.104
+   * - RLS engine (mW)
+     - 3.328
+     - 2.665
+     - -0.663
+   * - register file (mW)
+     - 0.491
+     - 0.110
+     - -0.381
+   * - tile (mW)
+     - 4.1715
+     - 4.1715
+     - 0
+   * - setup slack at SS (ps)
+     - +22.1
+     - +25.7
+     - 
+   * - hold slack at FF (ps)
+     - +9.4
+     - +9.5
+     - 
+   * - flat setup SS / hold SS / hold FF
+     - +21.9 / +22.4 / +9.2
+     - +21.9 / +26.4 / +7.0
+     - 
+   * - stage balance (ps)
+     - 17.1
+     - 17.1
+     - 
+   * - clock skew / port skew (ps)
+     - -
+     - 28.2 / 17.4
+     - 
+   * - IR drop (%)
+     - 2.10
+     - 2.02
+     - 
+   * - SLVT share, top
+     - 30.5%
+     - 26.6%
+     - 
+   * - cells placed, top
+     - 43,832
+     - 39,796
+     - 
+   * - cells, all levels
+     - -
+     - 146,479
+     - 
+   * - cell area, top (um2)
+     - 7,983.9
+     - 7,563.7
+     - 
+   * - wire length, top (um)
+     - 1,011,550
+     - 1,003,608
+     - 
+   * - throughput / latency
+     - 108.11 Gb/s, 5
+     - 108.11 Gb/s, 5
+     - 
+   * - swaps aligned
+     - 81 of 81
+     - 81 of 81
+     - 
+   * - mutants (all / control), coverage
+     - 30/30, 19/20, 99.3% / 98.4%
+     - same
+     - 
 
 Own checks on this build::
 

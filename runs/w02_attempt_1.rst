@@ -22,29 +22,104 @@ The recovery moved 11,423 cells to LVT and 794 registers to x1 on the
 global route; setup repair took some back. Prediction -2.5 mW, measured
 -2.99 mW.
 
-=============================== ========= =========== ======== ==========
-figure                          1.1 (ECO) base build  attempt  change
-                                                      1        from base
-=============================== ========= =========== ======== ==========
-total with tiles, mW            102.762   103.164     100.170  -2.994
-top's own cells, mW             36.018    36.420      33.426   -2.994
-internal, mW                    20.330    20.751      18.230   -2.521
-switching, mW                   15.431    15.401      15.036   -0.365
-leakage, mW                     0.257     0.267       0.160    -0.107
-clock, mW                       4.626     5.034       4.967    -0.067
-sequential, mW                  14.548    14.501      12.353   -2.148
-combinational, mW               16.844    16.884      16.106   -0.778
-distribution copies, mW         22.910    22.987      20.243   -2.744
-sample capture, mW              3.573     3.488       3.406    -0.082
-RLS engine, mW                  3.328     3.324       3.247    -0.077
-setup WNS at SS, ps (flow)      -         +33.7       +33.2
-TNS at SS, ps (flow)            -         0           0
-hold WNS at FF, ps (flow)       -         +10.1       +10.1
-SLVT share (top)                30.5%     30.6%       24.7%
-cells (top, no fill or taps)    43,832    43,666      43,304
-cell area, um2                  -         8,299.2     8,119.4
-wire length, um (router)        -         1,008,125   1,005,878
-=============================== ========= =========== ======== ==========
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (ECO)
+     - base build
+     - attempt 1
+     - change from base
+   * - total with tiles, mW
+     - 102.762
+     - 103.164
+     - 100.170
+     - -2.994
+   * - top's own cells, mW
+     - 36.018
+     - 36.420
+     - 33.426
+     - -2.994
+   * - internal, mW
+     - 20.330
+     - 20.751
+     - 18.230
+     - -2.521
+   * - switching, mW
+     - 15.431
+     - 15.401
+     - 15.036
+     - -0.365
+   * - leakage, mW
+     - 0.257
+     - 0.267
+     - 0.160
+     - -0.107
+   * - clock, mW
+     - 4.626
+     - 5.034
+     - 4.967
+     - -0.067
+   * - sequential, mW
+     - 14.548
+     - 14.501
+     - 12.353
+     - -2.148
+   * - combinational, mW
+     - 16.844
+     - 16.884
+     - 16.106
+     - -0.778
+   * - distribution copies, mW
+     - 22.910
+     - 22.987
+     - 20.243
+     - -2.744
+   * - sample capture, mW
+     - 3.573
+     - 3.488
+     - 3.406
+     - -0.082
+   * - RLS engine, mW
+     - 3.328
+     - 3.324
+     - 3.247
+     - -0.077
+   * - setup WNS at SS, ps (flow)
+     - -
+     - +33.7
+     - +33.2
+     - 
+   * - TNS at SS, ps (flow)
+     - -
+     - 0
+     - 0
+     - 
+   * - hold WNS at FF, ps (flow)
+     - -
+     - +10.1
+     - +10.1
+     - 
+   * - SLVT share (top)
+     - 30.5%
+     - 30.6%
+     - 24.7%
+     - 
+   * - cells (top, no fill or taps)
+     - 43,832
+     - 43,666
+     - 43,304
+     - 
+   * - cell area, um2
+     - -
+     - 8,299.2
+     - 8,119.4
+     - 
+   * - wire length, um (router)
+     - -
+     - 1,008,125
+     - 1,005,878
+     - 
 
 Timing is the flow's own report of the final database (``reports/
 6_final_SS.slack.txt`` and ``6_final_FF.slack.txt``); sign-off timing was

@@ -18,31 +18,114 @@ control got none. The engine's ``w`` and ``s`` keep their multiplexers,
 because their enable reads a crossing under a timing exception. The
 registers lost their hold multiplexers, and the top has 3,468 fewer cells.
 
-=============================== =========== ======== ======== ==========
-figure                          base build  attempt  attempt  change
-                                            1        2        from 1
-=============================== =========== ======== ======== ==========
-total with tiles, mW            103.164     100.170  99.128   -1.042
-top's own cells, mW             36.420      33.426   32.384   -1.042
-internal, mW                    20.751      18.230   17.225   -1.005
-switching, mW                   15.401      15.036   15.004   -0.032
-leakage, mW                     0.267       0.160    0.155    -0.005
-clock, mW                       5.034       4.967    5.193    +0.226
-sequential, mW                  14.501      12.353   11.459   -0.894
-combinational, mW               16.884      16.106   15.732   -0.374
-RLS engine, mW                  3.324       3.247    2.690    -0.557
-register file, mW               0.492       0.489    0.110    -0.379
-distribution copies, mW         22.987      20.243   19.871   -0.372
-setup WNS at SS, ps (flow)      +33.7       +33.2    +28.7
-TNS at SS, ps (flow)            0           0        0
-hold WNS at FF, ps (flow)       +10.1       +10.1    +10.1
-core_clk skew, ps (flow, SS)    -           25.2     28.6
-port registers within, ps       -           13.4     13.1
-SLVT share (top)                30.6%       24.7%    26.0%
-cells (top, no fill or taps)    43,666      43,304   39,836
-cell area, um2                  8,299.2     8,119.4  7,839.5
-wire length, um (router)        1,008,125   1,005,878 1,002,456
-=============================== =========== ======== ======== ==========
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base build
+     - attempt 1
+     - attempt 2
+     - change from 1
+   * - total with tiles, mW
+     - 103.164
+     - 100.170
+     - 99.128
+     - -1.042
+   * - top's own cells, mW
+     - 36.420
+     - 33.426
+     - 32.384
+     - -1.042
+   * - internal, mW
+     - 20.751
+     - 18.230
+     - 17.225
+     - -1.005
+   * - switching, mW
+     - 15.401
+     - 15.036
+     - 15.004
+     - -0.032
+   * - leakage, mW
+     - 0.267
+     - 0.160
+     - 0.155
+     - -0.005
+   * - clock, mW
+     - 5.034
+     - 4.967
+     - 5.193
+     - +0.226
+   * - sequential, mW
+     - 14.501
+     - 12.353
+     - 11.459
+     - -0.894
+   * - combinational, mW
+     - 16.884
+     - 16.106
+     - 15.732
+     - -0.374
+   * - RLS engine, mW
+     - 3.324
+     - 3.247
+     - 2.690
+     - -0.557
+   * - register file, mW
+     - 0.492
+     - 0.489
+     - 0.110
+     - -0.379
+   * - distribution copies, mW
+     - 22.987
+     - 20.243
+     - 19.871
+     - -0.372
+   * - setup WNS at SS, ps (flow)
+     - +33.7
+     - +33.2
+     - +28.7
+     - 
+   * - TNS at SS, ps (flow)
+     - 0
+     - 0
+     - 0
+     - 
+   * - hold WNS at FF, ps (flow)
+     - +10.1
+     - +10.1
+     - +10.1
+     - 
+   * - core_clk skew, ps (flow, SS)
+     - -
+     - 25.2
+     - 28.6
+     - 
+   * - port registers within, ps
+     - -
+     - 13.4
+     - 13.1
+     - 
+   * - SLVT share (top)
+     - 30.6%
+     - 24.7%
+     - 26.0%
+     - 
+   * - cells (top, no fill or taps)
+     - 43,666
+     - 43,304
+     - 39,836
+     - 
+   * - cell area, um2
+     - 8,299.2
+     - 8,119.4
+     - 7,839.5
+     - 
+   * - wire length, um (router)
+     - 1,008,125
+     - 1,005,878
+     - 1,002,456
+     - 
 
 The gates count as clock power, which rose by 0.23 mW, against 0.89 mW
 less in the registers. The distribution copies moved by -0.37 mW, which

@@ -15,26 +15,89 @@ also leaves synchronizer stages out of the recovery (review P4).
     attempt 3     figures: power_mw=34.419
     attempt 3b    figures: power_mw=34.274
 
-=============================== ======== ======== ======== ==========
-figure                          attempt  attempt  attempt  prediction
-                                2        3        3b
-=============================== ======== ======== ======== ==========
-tile, mW                        4.1715   4.0817   4.0817   4.0815
-total with tiles, mW            99.128   99.726   99.581
-top's own cells, mW             32.384   34.419   34.274
-clock, mW                       5.207    5.832    5.840
-distribution copies, mW         19.871   21.047   20.907
-sample capture, mW              3.440    3.618    3.610
-RLS engine, mW                  2.690    2.704    2.707
-copies SDFHx4 in SLVT           15       120      120
-repair buffers                  -        11,734   12,115
-setup WNS at SS, ps (flow)      +28.7    +33.9    +30.0
-hold WNS at FF, ps (flow)       +10.1    +10.1    +10.2
-SLVT share (top)                26.0%    28.2%    26.1%
-cells (top, no fill or taps)    39,836   41,287   41,672
-cell area, um2                  7,839.5  8,016.7  8,043.4
-wire length, um (router)        1,002,456 1,006,726 1,008,873
-=============================== ======== ======== ======== ==========
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - attempt 2
+     - attempt 3
+     - attempt 3b
+     - prediction
+   * - tile, mW
+     - 4.1715
+     - 4.0817
+     - 4.0817
+     - 4.0815
+   * - total with tiles, mW
+     - 99.128
+     - 99.726
+     - 99.581
+     - 
+   * - top's own cells, mW
+     - 32.384
+     - 34.419
+     - 34.274
+     - 
+   * - clock, mW
+     - 5.207
+     - 5.832
+     - 5.840
+     - 
+   * - distribution copies, mW
+     - 19.871
+     - 21.047
+     - 20.907
+     - 
+   * - sample capture, mW
+     - 3.440
+     - 3.618
+     - 3.610
+     - 
+   * - RLS engine, mW
+     - 2.690
+     - 2.704
+     - 2.707
+     - 
+   * - copies SDFHx4 in SLVT
+     - 15
+     - 120
+     - 120
+     - 
+   * - repair buffers
+     - -
+     - 11,734
+     - 12,115
+     - 
+   * - setup WNS at SS, ps (flow)
+     - +28.7
+     - +33.9
+     - +30.0
+     - 
+   * - hold WNS at FF, ps (flow)
+     - +10.1
+     - +10.1
+     - +10.2
+     - 
+   * - SLVT share (top)
+     - 26.0%
+     - 28.2%
+     - 26.1%
+     - 
+   * - cells (top, no fill or taps)
+     - 39,836
+     - 41,287
+     - 41,672
+     - 
+   * - cell area, um2
+     - 7,839.5
+     - 8,016.7
+     - 8,043.4
+     - 
+   * - wire length, um (router)
+     - 1,002,456
+     - 1,006,726
+     - 1,008,873
+     - 
 
 M4 did what was predicted in the tile: -0.090 mW a tile, -1.44 mW for
 sixteen, with the core planned to 58.3% and setup +20.3 ps at SS in the
