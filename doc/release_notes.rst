@@ -9,8 +9,11 @@ Release 1.2 is a power recovery, built by ``make`` from the sources at
 in the sources), release 1.0's pins and abstract, and release 1.1's tile.
 Sign-off of that build ends SIGNOFF OPEN at both levels: every check
 passes but the power goals, which stand in ``signoff/pending`` (run s04,
-``runs/s04_signoff_1_2.rst``). The release run was not made, since it
-admits nothing open. Release 1.1 remains the signed-off release.
+``runs/s04_signoff_1_2.rst``). ``make signoff`` from a clean checkout
+of 15975ce rebuilt both levels byte for byte and gave the same verdicts,
+and the release run ended SIGNOFF FAIL at both levels on the same goals
+only (run r04, ``runs/r04_release_1_2_clean.rst``). Release 1.1 remains
+the signed-off release.
 
 * The top's synthesis infers 238 clock gates for registers that hold most
   cycles in the RLS engine, the register file and core control; the scan

@@ -396,3 +396,14 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`ci06_clean_clone`
+   * - r04
+     - 15975ce
+     - both
+     - release 1.2 from a clean checkout: ``make -j2 signoff`` (54 minutes; SIGNOFF OPEN at both levels on the power goals, own checks passing, layouts equal to s04's), then ``--release`` at both levels: SIGNOFF FAIL on the same goals only
+     - +25.7
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 7,564
+     - :doc:`r04_release_1_2_clean`
