@@ -407,3 +407,14 @@ run that decided something has a record beside this table.
      - 0
      - 7,564
      - :doc:`r04_release_1_2_clean`
+   * - ci07
+     - 277d4b6
+     - both
+     - CI on a clean clone, alone on the machine: 18.3 minutes, exit 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci07_clean_clone`

@@ -1,5 +1,5 @@
 r04: release 1.2 from a clean checkout, and the release run
-==========================================================
+===========================================================
 
 Commit 15975ce (release 1.2's sources at 73bcebe, its views and records
 at 21dcc9d, documents after) was cloned afresh into a folder of the
