@@ -575,3 +575,30 @@ taken back as well. Release 1.2 is attempt 2's configuration with the fix
 of P4: M1 and M2 on release 1.1's tile. Its sign-off run s04
 (``runs/s04_signoff_1_2.rst``) gives its figures. The goal of 92.5 mW is not
 met and stands in ``signoff/pending`` with what limits it.
+
+After the attempts
+~~~~~~~~~~~~~~~~~~
+
+The top's power report of run r04 (``power/instances.tsv`` of sign-off's
+top run, summed by cell type) shows where release 1.2's own 32.2 mW go.
+The largest lines are the registers that load every cycle and the
+distribution's buffers:
+
+=============================== ======= ======== ============
+cell                            count   mW       uW each
+=============================== ======= ======== ============
+``SDFHx1``, LVT                 3,428   7.80     2.28
+``BUFx6f``, SLVT                1,048   3.65     3.48
+``BUFx3``, SLVT                 1,962   3.37     1.72
+``SDFHx1``, RVT (mostly held)   9,427   2.85     0.30
+``BUFx12``, LVT                 404     2.33     5.76
+``BUFx16f``, LVT                107     2.15     20.11
+=============================== ======= ======== ============
+
+A further threshold step for the busy registers would not reach the goal:
+the kit's typical ``SDFHx1`` draws about 0.51 fJ of internal energy a
+rising clock edge in RVT against about 0.54 in LVT (first rows of the
+cells' tables), about 6% less, so moving all 3,428 LVT registers to RVT
+would save about 0.5 mW at most (6% of their 7.80 mW), with a slower clock-to-output on the distribution
+stage that has 27.8 ps of setup slack (run r04, flat timing). The gap to
+92.5 mW is 6.4 mW. No fourth attempt was made.
