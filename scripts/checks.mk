@@ -26,7 +26,7 @@ CHECK_TILE_NETLIST ?= $(or $(call latest,$(CHECK_TILE_DIR)/3_place.v $(CHECK_TIL
 CHECK_TOP_STAGE ?= $(basename $(notdir $(call latest,$(CHECK_TOP_DIR)/[0-9]_*.odb)))
 CHECK_TOP_DB = $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb
 
-.PHONY: checks scancheck-tile scancheck-top xcheck xcheck-fault flat balance replication metrics \
+.PHONY: checks scancheck-tile scancheck-top xcheck xcheck-mixed xcheck-fault flat balance replication metrics \
         check-top-netlist check-flat-SS check-flat-FF check-replication-final check-replication-rebuild
 
 checks: scancheck-tile scancheck-top xcheck xcheck-fault flat balance metrics replication
@@ -79,11 +79,30 @@ XCHECK_FILES = $(XCHECK_FIRST) $(filter-out $(XCHECK_FIRST),$(sort $(wildcard $(
 # threshold bank that misses its reset load and needs the strict run to fail.
 XCHECK_STRICT_FILES = $(filter-out $(XCHECK_RTL)/ICGx1_ASAP7_75t_R.sv,$(XCHECK_FILES:$(XCHECK_RTL)/ICGx1_ASAP7_75t_R.sv=tests/xcheck/ICGx1_ASAP7_75t_R_strict.sv))
 
+# A third model takes the mixture: each gate draws, at every edge whose
+# enable is unknown, whether it opens, from a sequence of its own. It runs
+# once for each seed; the seed's package is written into the run's folder.
+XCHECK_SEEDS ?= 1 2 3
+xcheck_mixed_files = $(CHECKS_DIR)/xcheck_mixed_$(1)/xcheck_seed_pkg.sv \
+  $(XCHECK_FILES:$(XCHECK_RTL)/ICGx1_ASAP7_75t_R.sv=tests/xcheck/ICGx1_ASAP7_75t_R_mixed.sv)
+
 xcheck:
 	python3 scripts/run_bench.py --name XCHECK --pass-line "XCHECK PASS" --top blackthorn_xcheck_tb \
 	  --work $(CHECKS_DIR)/xcheck --simulate "$(SIMULATE) $(TOOL_THREADS)" $(XCHECK_FILES)
 	python3 scripts/run_bench.py --name XCHECK-STRICT --pass-line "XCHECK PASS" --top blackthorn_xcheck_tb \
 	  --work $(CHECKS_DIR)/xcheck_strict --simulate "$(SIMULATE) $(TOOL_THREADS)" $(XCHECK_STRICT_FILES)
+	$(MAKE) --no-print-directory xcheck-mixed
+
+xcheck-mixed:
+	@test -n "$(strip $(XCHECK_SEEDS))" || { echo "XCHECK-MIXED FAIL: no seed given"; exit 1; }
+	@for seed in $(XCHECK_SEEDS); do \
+	  mkdir -p $(CHECKS_DIR)/xcheck_mixed_$$seed || exit 1; \
+	  sed "s/@SEED@/$$seed/" tests/xcheck/xcheck_seed_pkg.sv.in \
+	    > $(CHECKS_DIR)/xcheck_mixed_$$seed/xcheck_seed_pkg.sv || exit 1; \
+	done
+	$(foreach seed,$(XCHECK_SEEDS),python3 scripts/run_bench.py --name XCHECK-MIXED-$(seed) --pass-line "XCHECK PASS" \
+	  --top blackthorn_xcheck_tb --work $(CHECKS_DIR)/xcheck_mixed_$(seed)/run \
+	  --simulate "$(SIMULATE) $(TOOL_THREADS)" $(call xcheck_mixed_files,$(seed)) &&) true
 
 # Two planted faults, each in a copy of the RTL that XCHECK_RTL names: a
 # threshold bank that misses its reset load, which only the strict run
@@ -104,6 +123,16 @@ xcheck-fault:
 	else \
 	  cat $(CHECKS_DIR)/xcheck_fault/make.log; \
 	  echo "XCHECK-FAULT FAIL: the faulted copy stopped before the strict reset check judged it"; exit 1; \
+	fi
+	@if $(MAKE) -s --no-print-directory xcheck-mixed CHECKS_DIR=$(CHECKS_DIR)/xcheck_fault XCHECK_TB=$(XCHECK_TB) \
+	    XCHECK_RTL=$(CHECKS_DIR)/xcheck_fault/rtl XCHECK_SEEDS=1 > $(CHECKS_DIR)/xcheck_fault/make_mixed.log 2>&1; then \
+	  echo "XCHECK-FAULT FAIL: the mixed reset check passed a threshold bank without its reset load"; exit 1; \
+	elif grep -q "^XCHECK-MIXED-1 FAIL: the simulator exited 1" $(CHECKS_DIR)/xcheck_fault/make_mixed.log \
+	    && grep -q "decisions unknown after reset" $(CHECKS_DIR)/xcheck_fault/xcheck_mixed_1/run/simulation.log; then \
+	  echo "XCHECK-FAULT PASS: the mixed reset check fails on a threshold bank without its reset load"; \
+	else \
+	  cat $(CHECKS_DIR)/xcheck_fault/make_mixed.log; \
+	  echo "XCHECK-FAULT FAIL: the faulted copy stopped before the mixed reset check judged it"; exit 1; \
 	fi
 	@if $(MAKE) -s --no-print-directory xcheck CHECKS_DIR=$(CHECKS_DIR)/xcheck_fault_clipped XCHECK_TB=$(XCHECK_TB) \
 	    XCHECK_RTL=$(CHECKS_DIR)/xcheck_fault_clipped/rtl > $(CHECKS_DIR)/xcheck_fault_clipped/make.log 2>&1; then \
