@@ -89,10 +89,16 @@ model of the clock gate (``rtl/ICGx1_ASAP7_75t_R.sv``), in which an unknown
 enable passes a 0 to X edge that loads the registers behind the gate. The
 second takes a strict model (``tests/xcheck/ICGx1_ASAP7_75t_R_strict.sv``),
 in which only a known enable passes an edge, so a register becomes known
-only on an edge whose enable is known. ``make xcheck-fault`` plants the
+only on an edge whose enable is known. A third model
+(``tests/xcheck/ICGx1_ASAP7_75t_R_mixed.sv``) takes the mixture: at each
+edge whose enable is unknown, each gate draws whether it opens from a
+sequence of its own, seeded from the run's seed and the gate's place among
+the instances, and its gated clock stays known. It runs with seeds 1, 2
+and 3 (``XCHECK_SEEDS``); in the RTL's 161 gates the first seed drew 209
+times and opened 107 times (run c04). ``make xcheck-fault`` plants the
 threshold bank without its reset load (``tests/faults/bank_reset_load.patch``)
 in a copy of the RTL and passes only when the strict run fails on it (run
-c03).
+c03) and the mixed run with seed 1 fails on it too (run c04).
 
 The scan check at each level also runs four capture cycles, alternately
 with the resets released and asserted. Each loads a random state through
@@ -173,8 +179,9 @@ Known weaknesses
   unknown for the first edges after power-up, and a 0 to X edge on a gated
   clock loads the bank, so the reset set arrives anyway. The strict run
   (only a known enable passes an edge) sees it, as do the two-state benches
-  and the gate-level runs (see `Planted faults`_). Neither model takes a
-  gate that opens on some unknown edges and not on others.
+  and the gate-level runs (see `Planted faults`_), and so does the mixed
+  run, where a gate opens on some unknown edges and not on others (run
+  c04). The mixed run tries three seeds, not every sequence of openings.
 * The deferral of an engine write by the swap window is exercised only in
   ``rls_review``. With the window left out of the engine's grant, the
   ``workload`` run still passes, although the engine writes there under

@@ -418,3 +418,14 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`ci07_clean_clone`
+   * - c04
+     - 82c1e5c
+     - both
+     - four-state reset check with a third clock gate model that opens on some unknown edges (seeds 1 to 3): passes on the RTL, fails on the planted bank fault
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c04_xcheck_mixed`
