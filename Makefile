@@ -36,9 +36,10 @@ cases:
 
 # Landing checks. The function checks of the two levels and the tile's
 # layout are independent, so make -j runs them side by side. The four-state
-# reset check and its planted fault take seconds and run first.
+# reset check, the engine's formal checks and their planted faults take
+# seconds and run first.
 ci: model
-	$(MAKE) xcheck xcheck-fault
+	$(MAKE) xcheck xcheck-fault formal
 	$(MAKE) -j 3 ci-function-top ci-function-tile ci-layout-early
 
 ci-function-top:

@@ -26,10 +26,10 @@ CHECK_TILE_NETLIST ?= $(or $(call latest,$(CHECK_TILE_DIR)/3_place.v $(CHECK_TIL
 CHECK_TOP_STAGE ?= $(basename $(notdir $(call latest,$(CHECK_TOP_DIR)/[0-9]_*.odb)))
 CHECK_TOP_DB = $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb
 
-.PHONY: checks scancheck-tile scancheck-top xcheck xcheck-mixed xcheck-fault flat balance replication metrics \
+.PHONY: checks scancheck-tile scancheck-top xcheck xcheck-mixed xcheck-fault formal flat balance replication metrics \
         check-top-netlist check-flat-SS check-flat-FF check-replication-final check-replication-rebuild
 
-checks: scancheck-tile scancheck-top xcheck xcheck-fault flat balance metrics replication
+checks: scancheck-tile scancheck-top xcheck xcheck-fault formal flat balance metrics replication
 
 # netlist and estimated parasitics of the top's latest stage
 check-top-netlist:
@@ -144,6 +144,32 @@ xcheck-fault:
 	  cat $(CHECKS_DIR)/xcheck_fault_clipped/make.log; \
 	  echo "XCHECK-FAULT FAIL: the faulted copy stopped before the reset check judged it"; exit 1; \
 	fi
+
+# Formal checks of the RLS engine (tests/formal, doc/verification.rst): the
+# proof that the top's surviving mutant 110 changes no output, in two parts,
+# each with the planted change that it must fail on. The control part proves
+# on the engine in its environment that an idle edge with a load of k on is
+# followed by an idle cycle with every load of k off; the step part proves on
+# the next-state functions that the mutant and the design then agree, and
+# before that differ in k alone. k_clear_last.patch, where every load of k
+# wins over the idle clear, covers any form of the mutant in that clear.
+FORMAL_DIR ?= $(CHECKS_DIR)/formal
+
+formal:
+	python3 scripts/run_formal.py control --name FORMAL-CONTROL --expect PASS --work $(FORMAL_DIR)/control \
+	  --what "an inverse commit that cancels an update holds the engine idle two cycles, and an idle edge with a load of k on is followed by an idle cycle with every load of k off"
+	python3 scripts/run_formal.py control --name FORMAL-CONTROL-FAULT --expect FAIL --work $(FORMAL_DIR)/control_fault \
+	  --design-patch tests/cases/formal/capture_without_hold.patch \
+	  --what "the control proof fails on an engine whose capture ignores the hold"
+	python3 scripts/run_formal.py step --name FORMAL-MUTANT-110 --expect PASS --work $(FORMAL_DIR)/mutant_110 \
+	  --alt-patch tests/cases/formal/mutant_110.patch \
+	  --what "mutant 110 and the design agree in every output and next state but k, and in k too unless the engine is idle with a load of k on; in the idle cycle after, they agree whatever k holds"
+	python3 scripts/run_formal.py step --name FORMAL-K-CLEAR-LAST --expect PASS --work $(FORMAL_DIR)/k_clear_last \
+	  --alt-patch tests/cases/formal/k_clear_last.patch \
+	  --what "the same holds where every load of k wins over the idle clear"
+	python3 scripts/run_formal.py step --name FORMAL-MUTANT-FAULT --expect FAIL --work $(FORMAL_DIR)/mutant_fault \
+	  --alt-patch tests/cases/formal/k_never_cleared.patch \
+	  --what "the step proofs fail on a copy that never clears k"
 
 # Flat timing reads both levels as the sign-off runs wrote them. Until the
 # top has had one, its latest stage stands in with estimated parasitics and
