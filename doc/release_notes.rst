@@ -41,6 +41,12 @@ beyond 1.1's: the power goal of 92.5 mW and the tile's predicted 4.02 mW
 are not met, and the top's power moves by about 1 mW from one layout to
 the next (:doc:`implementation`, Release 1.2).
 
+After release 1.2's sources (15975ce), verification only, with no change to
+the RTL, the layouts or the views: ``make formal`` proves that the top's
+surviving mutant 110 (``rtl/rls_engine.sv`` line 632) changes no output of
+the RLS engine, which until then rested on reasoning (run c05,
+:doc:`verification`, Formal checks of the RLS engine).
+
 Release 1.1
 -----------
 

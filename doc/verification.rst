@@ -79,9 +79,11 @@ levels, a four-state reset simulation of the RTL, flat timing across the
 hierarchy at SS and FF, the stage-balance report, the replication
 comparison with a clean rebuild and with the committed record
 (``runs/replication.tsv``), and the layout metrics (SLVT share,
-utilization, clock insertion and skew, latency from the bench). Each check
-was seen to fail on a hand-made bad input; ``runs/c01_checks.rst`` and
-``runs/c02_scan_capture.rst`` and ``runs/c03_xcheck_strict.rst`` list them.
+utilization, clock insertion and skew, latency from the bench), and the
+formal checks of the RLS engine (`Formal checks of the RLS engine`_). Each
+check was seen to fail on a hand-made bad input; ``runs/c01_checks.rst``,
+``runs/c02_scan_capture.rst``, ``runs/c03_xcheck_strict.rst`` and
+``runs/c05_formal_engine.rst`` list them.
 
 The four-state reset simulation runs twice, since an enable that is unknown
 at power-up may open a clock gate or not. The first run takes the design's
@@ -108,6 +110,62 @@ RTL holds after the same edges from the same state and inputs. Each capture
 sees a flop's D at one value only, so a D stuck at the expected value can
 pass, and some of the tiles' clock gates are seen in one state only (38 of
 the 112 tile gates at the top never closed and 5 never opened).
+
+Formal checks of the RLS engine
+-------------------------------
+
+Mutant 110 of the top's draw survives every bench run: ``rtl/rls_engine.sv``
+line 632, where ``busy`` is stuck at 1 in the idle clear of the gain vector
+``k``, so that a load of ``k`` can win over that clear on an idle edge. No
+run can catch it, because it changes no output. ``make formal`` (in
+``make checks`` and in CI) proves that in two parts, written in
+``tests/formal`` and run by ``scripts/run_formal.py``:
+
+* Control, an unbounded proof (``abc pdr``) on the design's engine with the
+  swap strobe generator and the shadow write arbiter of the top and every
+  other input free, from any power-up state with the core reset held in
+  the first cycle: after an edge on which the engine is idle while a load
+  of ``k`` is on (``comp1_on``, ``comp2_on`` or ``vec_on``), the engine is
+  idle again with every load of ``k`` off. Such an edge follows only an
+  inverse commit that cancels an update mid-way, and that commit sets the
+  hold, while the swap window, which the commit had to wait out, keeps
+  ``swap_d3`` low on the next edge, so no capture can follow. A cover
+  trace from the reset must reach that case (it does, at cycle 70), so the
+  proof is not vacuous.
+* Step, on the two next-state functions, the design's engine and the
+  mutant, with each register as an input and its next value as an output
+  (``sat`` after ``miter``): with every register shared, every output and
+  next value agree while the engine is busy or every load of ``k`` is off,
+  and all but the next ``k`` agree in any state; with every register
+  shared but ``k``, every output and next value agree in the idle cycle
+  with every load off, whatever the two ``k`` hold.
+
+Together they give an induction over the two engines from the same state:
+every register but ``k`` is equal, and ``k`` differs only on the cycle after
+an idle edge with a load of ``k`` on. The step part keeps that from cycle to
+cycle, the control part gives the idle cycle that it needs, and every
+output is equal on every cycle. The mutant is written in RTL as
+``tests/cases/formal/mutant_110.patch`` (the load of ``k[1]`` by its gain
+compensation wins over the clear) after the survivor's description. A wider
+form, in which every load of ``k`` wins over the clear
+(``k_clear_last.patch``), passes the same proofs, so the result holds for
+any form of the mutant in which a load of ``k`` wins over the idle clear.
+A form that drops the clear altogether is not covered: the step proofs fail
+on it (``k_never_cleared.patch``, below).
+
+Each part fails on a planted change: the control proof on an engine whose
+capture ignores the hold (a counterexample of 66 cycles), the
+step proofs on a copy that never clears ``k``. Two further checks must fail
+on every run, and do: the changed copy's next ``k`` differs from the
+design's in some state, and an unchanged copy with a ``k`` of its own
+differs in some state, so the comparison sees a change where there is one.
+
+Direct proofs of equal outputs on a miter of the two engines were tried
+first and gave no answer: ``abc pdr`` was stopped after 40 minutes, and
+ABC's signal correspondence followed by ``pdr`` after 39; ABC's ``dprove``
+ended undecided after 998 s; an induction with the equality of every
+register as lemmas (``smtbmc``, yices) was stopped after 30 minutes in its
+first step. They are not part of the check (run c05).
 
 Planted faults
 --------------
@@ -164,15 +222,17 @@ gate-level runs, which would also need both netlists rebuilt.
 Known weaknesses
 ----------------
 
-* Mutant 110 of the top's draw (``rtl/rls_engine.sv`` line 631, the busy
-  term of the gain compensation's load of ``k``) survives. It loads
-  ``k[1]`` on an idle edge only on the edge after an inverse commit cancels
-  an update, and the hold after an inverse commit keeps a capture from
-  following that edge, so no output differs. This rests on reasoning and a
-  probe in the RTL over all twelve runs, not on a proof. Mutant 28 (lane 1
-  rounding the weight update as one sum) survived until ``rls_review`` read
-  tributary 1's weights right after the limit case's first full-scale
-  update, which meets a tie on an odd weight.
+* Mutant 110 of the top's draw (``rtl/rls_engine.sv`` line 631, line 632
+  since release 1.1, ``busy`` stuck at 1 in the idle clear of ``k``)
+  survives every run, since it changes no output. That is proven by
+  ``make formal`` for the mutant as written in RTL from its description
+  and for a wider form (`Formal checks of the RLS engine`_, run c05); the
+  proof compares the engine alone, in the environment that the top gives
+  it, not the whole top. Until run c05 it rested on reasoning and a probe
+  in the RTL. Mutant 28 (lane 1 rounding the weight update as one sum)
+  survived until ``rls_review`` read tributary 1's weights right after the
+  limit case's first full-scale update, which meets a tie on an odd
+  weight.
 
 * The four-state reset check with the design's clock gate model cannot see
   a bank that misses its reset load: the bank clock gates' enables are
@@ -294,7 +354,8 @@ four-state reset check runs on the RTL and does not see the inferred gates;
 a gated register with a synchronous reset has the reset in its gate's
 enable, which the review worked through (:doc:`design_review`, Release
 1.2 review). Mutants and coverage read as in 1.1: the top 30 of 30 and 19
-of 20 with the survivor at ``rtl/rls_engine.sv`` line 632, 99.3% of lines
+of 20 with the survivor at ``rtl/rls_engine.sv`` line 632 (proven to change
+no output, run c05), 99.3% of lines
 and 98.4% of branches; the tile 100%. No clock-enable mutant survives,
 since the RTL has no new enable.
 

@@ -429,3 +429,25 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`c04_xcheck_mixed`
+   * - ci08
+     - 355aa7f
+     - both
+     - CI on a clean clone, beside formal runs of the engine: 20.0 minutes, exit 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci08_clean_clone`
+   * - c05
+     - 28a1c4e
+     - blackthorn
+     - formal checks of the RLS engine: the top's surviving mutant 110 changes no output (control proof, cover, next-state proofs); each part fails on its planted change
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c05_formal_engine`
