@@ -95,9 +95,9 @@ only on an edge whose enable is known. A third model
 (``tests/xcheck/ICGx1_ASAP7_75t_R_mixed.sv``) takes the mixture: at each
 edge whose enable is unknown, each gate draws whether it opens from a
 sequence of its own, seeded from the run's seed and the gate's place among
-the instances, and its gated clock stays known. It runs with seeds 1, 2
-and 3 (``XCHECK_SEEDS``); in the RTL's 161 gates the first seed drew 209
-times and opened 107 times (run c04). ``make xcheck-fault`` plants the
+the instances, and its gated clock stays known. It runs with seeds 1 to
+32 (``XCHECK_SEEDS``, three until run c06); in the RTL's 161 gates the
+first seed drew 209 times and opened 107 times (run c04). ``make xcheck-fault`` plants the
 threshold bank without its reset load (``tests/faults/bank_reset_load.patch``)
 in a copy of the RTL and passes only when the strict run fails on it (run
 c03) and the mixed run with seed 1 fails on it too (run c04).
@@ -241,7 +241,8 @@ Known weaknesses
   (only a known enable passes an edge) sees it, as do the two-state benches
   and the gate-level runs (see `Planted faults`_), and so does the mixed
   run, where a gate opens on some unknown edges and not on others (run
-  c04). The mixed run tries three seeds, not every sequence of openings.
+  c04). The mixed run tries 32 seeds (run c06), not every sequence of
+  openings.
 * The deferral of an engine write by the swap window is exercised only in
   ``rls_review``. With the window left out of the engine's grant, the
   ``workload`` run still passes, although the engine writes there under

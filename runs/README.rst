@@ -451,3 +451,14 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`c05_formal_engine`
+   * - c06
+     - f2eb324
+     - both
+     - four-state reset check with the mixed clock gate model at 32 seeds (1 to 32, 20.7 s with the faults): passes on the RTL; the planted bank fault fails with seeds 1 to 35
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c06_xcheck_seeds`

@@ -82,7 +82,8 @@ XCHECK_STRICT_FILES = $(filter-out $(XCHECK_RTL)/ICGx1_ASAP7_75t_R.sv,$(XCHECK_F
 # A third model takes the mixture: each gate draws, at every edge whose
 # enable is unknown, whether it opens, from a sequence of its own. It runs
 # once for each seed; the seed's package is written into the run's folder.
-XCHECK_SEEDS ?= 1 2 3
+# Thirty-two seeds take about 16 s (run c06).
+XCHECK_SEEDS ?= $(shell seq 1 32)
 xcheck_mixed_files = $(CHECKS_DIR)/xcheck_mixed_$(1)/xcheck_seed_pkg.sv \
   $(XCHECK_FILES:$(XCHECK_RTL)/ICGx1_ASAP7_75t_R.sv=tests/xcheck/ICGx1_ASAP7_75t_R_mixed.sv)
 
