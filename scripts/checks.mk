@@ -154,14 +154,23 @@ xcheck-fault:
 # the next-state functions that the mutant and the design then agree, and
 # before that differ in k alone. k_clear_last.patch, where every load of k
 # wins over the idle clear, covers any form of the mutant in that clear.
+# The control part also proves R12 (every update ends within a slot of its
+# capture) and that no engine write is granted in the swap window, which
+# the bench sees in rls_review alone.
 FORMAL_DIR ?= $(CHECKS_DIR)/formal
 
 formal:
 	python3 scripts/run_formal.py control --name FORMAL-CONTROL --expect PASS --work $(FORMAL_DIR)/control \
-	  --what "an inverse commit that cancels an update holds the engine idle two cycles, and an idle edge with a load of k on is followed by an idle cycle with every load of k off"
-	python3 scripts/run_formal.py control --name FORMAL-CONTROL-FAULT --expect FAIL --work $(FORMAL_DIR)/control_fault \
+	  --what "an inverse commit that cancels an update holds the engine idle two cycles, an idle edge with a load of k on is followed by an idle cycle with every load of k off, every update ends within a slot (R12) and no engine write is granted in the swap window"
+	python3 scripts/run_formal.py control --name FORMAL-CONTROL-FAULT --expect FAIL --work $(FORMAL_DIR)/control_hold \
 	  --design-patch tests/cases/formal/capture_without_hold.patch \
 	  --what "the control proof fails on an engine whose capture ignores the hold"
+	python3 scripts/run_formal.py control --name FORMAL-CONTROL-FAULT --expect FAIL --work $(FORMAL_DIR)/control_late \
+	  --design-patch tests/cases/formal/write_step_late.patch \
+	  --what "the control proof fails on an engine that asks for its write too late to end within the slot"
+	python3 scripts/run_formal.py control --name FORMAL-CONTROL-FAULT --expect FAIL --work $(FORMAL_DIR)/control_window \
+	  --design-patch tests/faults/engine_write_in_window.patch \
+	  --what "the control proof fails on an arbiter that grants an engine write inside the swap window"
 	python3 scripts/run_formal.py step --name FORMAL-MUTANT-110 --expect PASS --work $(FORMAL_DIR)/mutant_110 \
 	  --alt-patch tests/cases/formal/mutant_110.patch \
 	  --what "mutant 110 and the design agree in every output and next state but k, and in k too unless the engine is idle with a load of k on; in the idle cycle after, they agree whatever k holds"

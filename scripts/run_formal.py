@@ -51,7 +51,7 @@ def main():
     parser.add_argument("--what", required=True, help="what a pass shows, for the verdict line")
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--formal", default="tests/formal")
-    parser.add_argument("--design-patch", help="patch of rtl/rls_engine.sv for the design's copy (control)")
+    parser.add_argument("--design-patch", help="patch of the engine's sources for the design's copy (control)")
     parser.add_argument("--alt-patch", help="patch of rtl/rls_engine.sv for the changed copy (step)")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
     args = parser.parse_args()
@@ -77,19 +77,28 @@ def main():
         shutil.copy(rtl / name, src / name)
 
     def engine_copy(patch, target, module):
-        """rls_engine.sv, changed by patch, with its module renamed."""
-        shutil.copy(rtl / "rls_engine.sv", target)
+        """rls_engine.sv with the sources beside it, changed by patch (which
+        may touch any of the engine's sources), the engine renamed to module;
+        the other changed sources replace those in src/."""
+        tree = work / f"tree_{target.stem}"
+        (tree / "rtl").mkdir(parents=True)
+        for name in SOURCES:
+            shutil.copy(rtl / name, tree / "rtl" / name)
         if patch:
-            run = subprocess.run(["patch", "-s", "-o", str(target), str(rtl / "rls_engine.sv"),
-                                  str(Path(patch).resolve())], capture_output=True, text=True)
+            run = subprocess.run(["patch", "-s", "-p1", "-d", str(tree), "-i", str(Path(patch).resolve())],
+                                 capture_output=True, text=True)
             if run.returncode != 0:
                 fail(f"{patch} does not apply: {run.stdout.strip()} {run.stderr.strip()}")
+        text = (tree / "rtl" / "rls_engine.sv").read_text()
         if module != "rls_engine":
-            text, count = re.subn(r"^module rls_engine \(", f"module {module} (",
-                                  target.read_text(), flags=re.M)
+            text, count = re.subn(r"^module rls_engine \(", f"module {module} (", text, flags=re.M)
             if count != 1:
-                fail(f"{target} has no single 'module rls_engine (' line to rename")
-            target.write_text(text)
+                fail(f"{patch or 'rls_engine.sv'} leaves no single 'module rls_engine (' line to rename")
+        else:
+            for name in SOURCES:
+                if name != "rls_engine.sv":
+                    shutil.copy(tree / "rtl" / name, src / name)
+        target.write_text(text)
 
     def run_tool(command, cwd, log_name):
         log_path = work / log_name

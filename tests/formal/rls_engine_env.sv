@@ -14,6 +14,10 @@
 //                is on (the gain compensation of k[1] or k[2], or the
 //                rotations), the engine is idle again with every load of k
 //                off (busy, comp1_on, comp2_on and vec_on low)
+//   ok_slot      R12 of the specification, which rls_engine.sv asserts as
+//                update_ends_in_slot: every update ends within a slot of its
+//                capture, the write that waits out a swap window included
+//   ok_window    no engine write is granted inside the swap window
 //
 // idle_after_load, the case that ok_idle_load judges, reached two cycles or
 // more after the last reset edge, is a cover goal: a trace must reach it from
@@ -39,6 +43,8 @@ module rls_engine_env
   input  logic [31:0]              targets,
   output logic                     ok_cancel,
   output logic                     ok_idle_load,
+  output logic                     ok_slot,
+  output logic                     ok_window,
   output logic                     idle_after_load,
   output logic                     legal_period
 );
@@ -127,6 +133,9 @@ module rls_engine_env
   end
 
   assign idle_after_load = idle_load_d1 && &run_d;
+  assign ok_slot = !(rst_n && busy && u_engine.update_age == 7'(RLS_SLOT - 1))
+                   || u_engine.update_end;
+  assign ok_window = !(wr_grant && window);
   assign ok_cancel = !(cancel_d1 || cancel_d2) || !busy;
   assign ok_idle_load = !idle_load_d1
                         || (!u_engine.busy && !u_engine.comp1_on && !u_engine.comp2_on

@@ -19,6 +19,8 @@ module rls_engine_env_formal (
   reg  started = 1'b0;
   wire ok_cancel;
   wire ok_idle_load;
+  wire ok_slot;
+  wire ok_window;
   wire idle_after_load;
   wire legal_period;
 
@@ -38,6 +40,8 @@ module rls_engine_env_formal (
     .targets      (targets),
     .ok_cancel    (ok_cancel),
     .ok_idle_load (ok_idle_load),
+    .ok_slot      (ok_slot),
+    .ok_window    (ok_window),
     .idle_after_load (idle_after_load),
     .legal_period (legal_period)
   );
@@ -54,6 +58,8 @@ module rls_engine_env_formal (
     if (started) begin
       cancel_hold: assert (ok_cancel);
       idle_load: assert (ok_idle_load);
+      update_in_slot: assert (ok_slot);
+      no_grant_in_window: assert (ok_window);
       idle_load_reached: cover (idle_after_load);
     end
   end
