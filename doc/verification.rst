@@ -102,14 +102,18 @@ threshold bank without its reset load (``tests/faults/bank_reset_load.patch``)
 in a copy of the RTL and passes only when the strict run fails on it (run
 c03) and the mixed run with seed 1 fails on it too (run c04).
 
-The scan check at each level also runs four capture cycles, alternately
-with the resets released and asserted. Each loads a random state through
-the chains, pulses ``core_clk`` and then ``hclk`` once with ``scan_en`` low
-and ``test_mode`` high, unloads, and requires every flop to hold what the
-RTL holds after the same edges from the same state and inputs. Each capture
-sees a flop's D at one value only, so a D stuck at the expected value can
-pass, and some of the tiles' clock gates are seen in one state only (38 of
-the 112 tile gates at the top never closed and 5 never opened).
+The scan check at each level also runs sixteen capture cycles (four until
+run c08), alternately with the resets released and asserted. Each loads a
+random state through the chains, pulses ``core_clk`` and then ``hclk`` once
+with ``scan_en`` low and ``test_mode`` high, unloads, and requires every
+flop to hold what the RTL holds after the same edges from the same state
+and inputs. Each capture sees a flop's D at one value only, so a D stuck at
+the value that all eight captures with the resets released expect can
+pass. In release 1.2's routed top, 254 of the 399 clock gates are seen both
+open and closed; 144 never open and 1 never closes, all of them gates that
+synthesis inferred for the register file and the engine, whose enables a
+random state rarely meets (run c08; with four captures, 204, 164 and 31).
+Every clock gate of the tile is seen in both states.
 
 Formal checks of the RLS engine
 -------------------------------
@@ -153,8 +157,20 @@ any form of the mutant in which a load of ``k`` wins over the idle clear.
 A form that drops the clear altogether is not covered: the step proofs fail
 on it (``k_never_cleared.patch``, below).
 
+The control proof also holds two properties beside the mutant (run c07):
+R12 of the specification, that every update ends within a slot of its
+capture, which ``rtl/rls_engine.sv`` asserts as ``update_ends_in_slot`` but
+which the formal tool's reader of the RTL leaves out with the RTL's other
+concurrent assertions, so the harness states it again; and that no engine
+write is granted inside the swap window. The benches see a write deferred
+by the window only in ``rls_review`` (`Known weaknesses`_).
+
 Each part fails on a planted change: the control proof on an engine whose
-capture ignores the hold (a counterexample of 66 cycles), the
+capture ignores the hold (a counterexample of 66 cycles), on an engine that
+asks for its write at step 63 (``update_in_slot`` fails) and on sign-off's
+planted arbiter that grants inside the window
+(``tests/faults/engine_write_in_window.patch``, ``no_grant_in_window``
+fails); the
 step proofs on a copy that never clears ``k``. Two further checks must fail
 on every run, and do: the changed copy's next ``k`` differs from the
 design's in some state, and an unchanged copy with a ``k`` of its own
@@ -247,8 +263,14 @@ Known weaknesses
   ``rls_review``. With the window left out of the engine's grant, the
   ``workload`` run still passes, although the engine writes there under
   swaps of period 24, so none of its write requests met a swap window.
+  Since run c07 the formal control proof shows, for the engine in the
+  environment that the top gives it, that no engine write is granted in
+  the window and that every update, a deferred write included, ends within
+  a slot of its capture (R12); the benches' coverage of the deferral is
+  unchanged.
 * Scan is not exercised by the testbench. The scan check shifts every chain
-  and captures four cycles from random states (``runs/c02_scan_capture.rst``).
+  and captures sixteen cycles from random states (``runs/c02_scan_capture.rst``,
+  ``runs/c08_scan_captures.rst``).
 * The bench treats the engine as idle from 63 edges after a capture, where
   the specification gives 64 cycles as a bound; its own stimulus drives a
   word invalid rather than rely on the earlier edge.
@@ -350,7 +372,8 @@ changes is the netlist: the top's synthesis turns the hold multiplexers of
 1,153 register bits into 238 clock gates. Sign-off's equivalence, rtl and
 gate-level simulation checks passed on that netlist (run s04), and so did
 the scan check, which shifts every chain with ``scan_en`` high, where every
-inferred gate is open, and compares four capture cycles with the RTL. The
+inferred gate is open, and compares four capture cycles with the RTL
+(sixteen since run c08). The
 four-state reset check runs on the RTL and does not see the inferred gates;
 a gated register with a synchronous reset has the reset in its gate's
 enable, which the review worked through (:doc:`design_review`, Release

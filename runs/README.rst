@@ -462,3 +462,25 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`c06_xcheck_seeds`
+   * - ci09
+     - 28a1c4e
+     - both
+     - CI on a clean clone with the formal checks: 20.4 minutes, exit 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci09_clean_clone`
+   * - c08
+     - (this row's commit)
+     - both
+     - scan capture with sixteen cycles at each level on release 1.2's routed netlists: SCAN PASS; 254 of the top's 399 clock gates seen in both states (204 with four)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c08_scan_captures`

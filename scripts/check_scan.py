@@ -804,6 +804,16 @@ def main():
     opened = [{values[len(probes["before"]) + number] for values in probed} for number in range(len(gates))]
     print(f"clock gates: {sum(1 for seen in opened if seen == {'0', '1'})} of {len(gates)} seen open and closed, "
           f"{sum(1 for seen in opened if '1' not in seen)} never open, {sum(1 for seen in opened if '0' not in seen)} never closed")
+    # where the gates that one state only reached lie: counted by the
+    # instance path's first two levels, numbers taken as N
+    for state, word in (("1", "never open"), ("0", "never closed")):
+        places = {}
+        for parts, seen in zip(gates, opened):
+            if state not in seen:
+                place = re.sub(r"\d+", "N", "/".join(parts[:2]) if len(parts) > 2 else parts[0])
+                places[place] = places.get(place, 0) + 1
+        if places:
+            print(f"clock gates {word}: " + ", ".join(f"{place} {count}" for place, count in sorted(places.items())))
 
     # every scan flop of every level on a chain
     for name, module in modules.items():

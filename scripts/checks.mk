@@ -40,29 +40,32 @@ check-top-netlist:
 	  TILE_LIB=$(CHECK_TILE_LIB) $(CHECK_LAYOUT) scripts/write_top_netlist.tcl > $(CHECKS_DIR)/top/netlist.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/top/netlist.log; echo "FAIL: no netlist of $(CHECK_TOP_DB)"; exit 1; }
 
-# Scan shift through every chain, each tile as its gate netlist, then four
-# capture cycles compared with the RTL from the same random loaded states,
-# alternately with the resets released and asserted. A reset opens the clock
-# gates of the loads that it forces. The synthesis register tables and the
-# top's replication report name the RTL register of each flop.
+# Scan shift through every chain, each tile as its gate netlist, then
+# sixteen capture cycles (four until run c08) compared with the RTL from the
+# same random loaded states, alternately with the resets released and
+# asserted. A reset opens the clock gates of the loads that it forces. The
+# synthesis register tables and the top's replication report name the RTL
+# register of each flop.
 CHECK_TILE_REGISTERS ?= $(CHECK_TILE_DIR)/synth_registers.tsv
 CHECK_TOP_REGISTERS ?= $(CHECK_TOP_DIR)/synth/synth_registers.tsv
 CHECK_TOP_COPIES ?= $(CHECK_TOP_DIR)/reports/replication.tsv
-SCAN_TILE_CAPTURES = --capture core_rst_n=1 --capture core_rst_n=0
-SCAN_TOP_CAPTURES = --capture core_rst_n=1,hresetn=1 --capture core_rst_n=0,hresetn=0
+SCAN_CAPTURE_PAIRS ?= 8
+SCAN_TILE_CAPTURES = $(foreach n,$(shell seq 1 $(SCAN_CAPTURE_PAIRS)),--capture core_rst_n=1 --capture core_rst_n=0)
+SCAN_TOP_CAPTURES = $(foreach n,$(shell seq 1 $(SCAN_CAPTURE_PAIRS)),--capture core_rst_n=1,hresetn=1 \
+  --capture core_rst_n=0,hresetn=0)
 SCAN_CAPTURE = --rtl $(XCHECK_FIRST) $(filter-out $(XCHECK_FIRST),$(sort $(wildcard $(XCHECK_RTL)/*.sv))) \
   --simulate-rtl "$(SIMULATE) $(TOOL_THREADS)"
 
 scancheck-tile:
 	python3 scripts/check_scan.py --netlist $(CHECK_TILE_NETLIST) --top eq_tile --clocks core_clk \
-	  --registers eq_tile=$(CHECK_TILE_REGISTERS) $(SCAN_TILE_CAPTURES) $(SCAN_TILE_CAPTURES) \
+	  --registers eq_tile=$(CHECK_TILE_REGISTERS) $(SCAN_TILE_CAPTURES) \
 	  --models $(CELL_MODELS) --work $(CHECKS_DIR)/scan_tile --simulate "$(SIMULATE_GATES) $(TOOL_THREADS)" $(SCAN_CAPTURE)
 
 scancheck-top: check-top-netlist
 	python3 scripts/check_scan.py --netlist $(CHECKS_DIR)/top/netlist.v --netlist $(CHECK_TILE_NETLIST) \
 	  --top blackthorn --clocks core_clk,hclk --registers blackthorn=$(CHECK_TOP_REGISTERS) \
 	  --registers eq_tile=$(CHECK_TILE_REGISTERS) --copies blackthorn=$(CHECK_TOP_COPIES) \
-	  $(SCAN_TOP_CAPTURES) $(SCAN_TOP_CAPTURES) --models $(CELL_MODELS) --work $(CHECKS_DIR)/scan_top \
+	  $(SCAN_TOP_CAPTURES) --models $(CELL_MODELS) --work $(CHECKS_DIR)/scan_top \
 	  --simulate "$(SIMULATE_GATES) $(TOOL_THREADS)" $(SCAN_CAPTURE)
 
 # four-state reset of the RTL: packages and the clock gate's model first
