@@ -474,7 +474,7 @@ run that decided something has a record beside this table.
      - -
      - :doc:`ci09_clean_clone`
    * - c08
-     - (this row's commit)
+     - 37cd54a
      - both
      - scan capture with sixteen cycles at each level on release 1.2's routed netlists: SCAN PASS; 254 of the top's 399 clock gates seen in both states (204 with four)
      - -

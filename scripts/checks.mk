@@ -166,13 +166,16 @@ formal:
 	python3 scripts/run_formal.py control --name FORMAL-CONTROL --expect PASS --work $(FORMAL_DIR)/control \
 	  --what "an inverse commit that cancels an update holds the engine idle two cycles, an idle edge with a load of k on is followed by an idle cycle with every load of k off, every update ends within a slot (R12) and no engine write is granted in the swap window"
 	python3 scripts/run_formal.py control --name FORMAL-CONTROL-FAULT --expect FAIL --work $(FORMAL_DIR)/control_hold \
-	  --design-patch tests/cases/formal/capture_without_hold.patch \
+	  --design-patch tests/cases/formal/capture_without_hold.patch --assertion cancel_hold \
 	  --what "the control proof fails on an engine whose capture ignores the hold"
+	python3 scripts/run_formal.py control --name FORMAL-CONTROL-FAULT --expect FAIL --work $(FORMAL_DIR)/control_hold_idle \
+	  --design-patch tests/cases/formal/capture_without_hold.patch --assertion idle_load \
+	  --what "the idle step of the control proof fails on the same engine"
 	python3 scripts/run_formal.py control --name FORMAL-CONTROL-FAULT --expect FAIL --work $(FORMAL_DIR)/control_late \
-	  --design-patch tests/cases/formal/write_step_late.patch \
+	  --design-patch tests/cases/formal/write_step_late.patch --assertion update_in_slot \
 	  --what "the control proof fails on an engine that asks for its write too late to end within the slot"
 	python3 scripts/run_formal.py control --name FORMAL-CONTROL-FAULT --expect FAIL --work $(FORMAL_DIR)/control_window \
-	  --design-patch tests/faults/engine_write_in_window.patch \
+	  --design-patch tests/faults/engine_write_in_window.patch --assertion no_grant_in_window \
 	  --what "the control proof fails on an arbiter that grants an engine write inside the swap window"
 	python3 scripts/run_formal.py step --name FORMAL-MUTANT-110 --expect PASS --work $(FORMAL_DIR)/mutant_110 \
 	  --alt-patch tests/cases/formal/mutant_110.patch \

@@ -27,6 +27,8 @@ SOURCES = ["bt_pkg.sv", "rls_mul.sv", "rls_cordic.sv", "rls_divider.sv", "rls_en
 CONTROL_FILES = ["rls_engine_env.sv", "rls_engine_env_formal.v"]
 CONTROL_TASK = "rls_engine_env.sby"
 STEP_SCRIPTS = ["engine_expose.ys", "step_separate.ys", "step_shared.ys"]
+# the control wrapper's assertions and their bits in its CHECKS parameter
+ASSERTIONS = {"cancel_hold": 1, "idle_load": 2, "update_in_slot": 4, "no_grant_in_window": 8}
 
 # proofs that a copy which changes no output passes, and the checks that show
 # the comparison sees a change: (script, result, copy, expected)
@@ -53,6 +55,8 @@ def main():
     parser.add_argument("--formal", default="tests/formal")
     parser.add_argument("--design-patch", help="patch of the engine's sources for the design's copy (control)")
     parser.add_argument("--alt-patch", help="patch of rtl/rls_engine.sv for the changed copy (step)")
+    parser.add_argument("--assertion", choices=list(ASSERTIONS),
+                        help="control: check this assertion alone, and require it to be the one that fails")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
     args = parser.parse_args()
 
@@ -117,7 +121,14 @@ def main():
         engine_copy(args.design_patch, src / "rls_engine.sv", "rls_engine")
         for name in CONTROL_FILES:
             shutil.copy(formal / name, src / name)
-        shutil.copy(formal / CONTROL_TASK, work / CONTROL_TASK)
+        task_text = (formal / CONTROL_TASK).read_text()
+        if args.assertion:
+            line = "read_verilog -formal rls_engine_env_formal.v\n"
+            if line not in task_text:
+                fail(f"{CONTROL_TASK} has no line '{line.strip()}' to set the wrapper's CHECKS after")
+            task_text = task_text.replace(
+                line, line + f"chparam -set CHECKS {ASSERTIONS[args.assertion]} rls_engine_env_formal\n")
+        (work / CONTROL_TASK).write_text(task_text)
 
         def sby_task(task):
             code, lines, log_path = run_tool(["sby", "-f", CONTROL_TASK, task], work, f"sby_{task}.log")
@@ -141,6 +152,8 @@ def main():
         detail = f": assertion {failed[0]} fails" if failed and status == "FAIL" else ""
         if status != args.expect:
             fail(f"the proof ended {status}{detail}, expected {args.expect}; see {log_path}")
+        if args.expect == "FAIL" and args.assertion and failed[:1] != [args.assertion]:
+            fail(f"the proof failed on {failed[:1] or 'no named assertion'}, not on {args.assertion}; see {log_path}")
         if args.expect == "FAIL":
             print(f"{args.name} PASS: {args.what} (proof {status}{detail}, {elapsed})")
             return

@@ -1,6 +1,11 @@
 // Wrapper of rls_engine_env for the formal tool's own Verilog reader, which
 // takes the assertions; the design's sources are read with theirs left out.
-module rls_engine_env_formal (
+// CHECKS selects the assertions, one bit each: cancel_hold (1), idle_load
+// (2), update_in_slot (4), no_grant_in_window (8). A planted fault is run
+// with the one assertion that it is meant to break.
+module rls_engine_env_formal #(
+  parameter CHECKS = 15
+) (
   input          clk,
   input          rst_n,
   input  [15:0]  period,
@@ -56,10 +61,10 @@ module rls_engine_env_formal (
     end
     assume (legal_period);
     if (started) begin
-      cancel_hold: assert (ok_cancel);
-      idle_load: assert (ok_idle_load);
-      update_in_slot: assert (ok_slot);
-      no_grant_in_window: assert (ok_window);
+      if (CHECKS & 1) cancel_hold: assert (ok_cancel);
+      if (CHECKS & 2) idle_load: assert (ok_idle_load);
+      if (CHECKS & 4) update_in_slot: assert (ok_slot);
+      if (CHECKS & 8) no_grant_in_window: assert (ok_window);
       idle_load_reached: cover (idle_after_load);
     end
   end
