@@ -5,7 +5,7 @@
 // reach no engine, are tied to zero. The wrapper rls_engine_env_formal.v
 // holds the core reset in the first cycle, assumes a legal swap period (the
 // register file refuses a shorter one: period_refused in ahb_regfile.sv) and
-// checks the two flags on every later edge:
+// checks these flags on every later edge:
 //
 //   ok_cancel    an inverse commit that cancels an update is followed by two
 //                idle cycles: the hold it sets keeps a capture from the edge
