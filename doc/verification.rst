@@ -82,8 +82,9 @@ comparison with a clean rebuild and with the committed record
 utilization, clock insertion and skew, latency from the bench), and the
 formal checks of the RLS engine (`Formal checks of the RLS engine`_). Each
 check was seen to fail on a hand-made bad input; ``runs/c01_checks.rst``,
-``runs/c02_scan_capture.rst``, ``runs/c03_xcheck_strict.rst`` and
-``runs/c05_formal_engine.rst`` list them.
+``runs/c02_scan_capture.rst``, ``runs/c03_xcheck_strict.rst``,
+``runs/c05_formal_engine.rst`` and ``runs/c07_formal_r12_window.rst`` list
+them.
 
 The four-state reset simulation runs twice, since an enable that is unknown
 at power-up may open a clock gate or not. The first run takes the design's
@@ -165,14 +166,14 @@ concurrent assertions, so the harness states it again; and that no engine
 write is granted inside the swap window. The benches see a write deferred
 by the window only in ``rls_review`` (`Known weaknesses`_).
 
-Each part fails on a planted change: the control proof on an engine whose
-capture ignores the hold (a counterexample of 66 cycles), on an engine that
-asks for its write at step 63 (``update_in_slot`` fails) and on sign-off's
-planted arbiter that grants inside the window
-(``tests/faults/engine_write_in_window.patch``, ``no_grant_in_window``
-fails); the
-step proofs on a copy that never clears ``k``. Two further checks must fail
-on every run, and do: the changed copy's next ``k`` differs from the
+Each part fails on a planted change, and each assertion of the control
+proof is run alone on the change meant to break it: ``cancel_hold`` and
+``idle_load`` on an engine whose capture ignores the hold (counterexamples
+of 66 and 194 cycles), ``update_in_slot`` on an engine that asks for its
+write at step 63, and ``no_grant_in_window`` on sign-off's planted arbiter
+that grants inside the window (``tests/faults/engine_write_in_window.patch``);
+the step proofs fail on a copy that never clears ``k``. Two further checks
+must fail on every run, and do: the changed copy's next ``k`` differs from the
 design's in some state, and an unchanged copy with a ``k`` of its own
 differs in some state, so the comparison sees a change where there is one.
 

@@ -484,3 +484,25 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`c08_scan_captures`
+   * - ci10
+     - 668bacb
+     - both
+     - CI on a clean clone beside scan and formal runs: 24.1 minutes, exit 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci10_clean_clone`
+   * - c07
+     - 6415299
+     - blackthorn
+     - formal control proof with R12 and no grant in the swap window; each of its four assertions fails on its own planted change; ``make checks`` passes on release 1.2's build
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c07_formal_r12_window`
