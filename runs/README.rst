@@ -506,3 +506,14 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`c07_formal_r12_window`
+   * - ci11
+     - 6415299
+     - both
+     - CI on a clean clone with the formal checks, 32 reset seeds and a fault for each formal assertion: 21.4 minutes, exit 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci11_clean_clone`
