@@ -50,3 +50,26 @@ its proof says little beyond it, and its planted fault is the arbiter
 change; R12 is proven for the engine with its environment's inputs free,
 not with the register file and core control in front of it. Neither
 changes how often the benches meet a deferred write.
+
+Which form of the clear the survivor is
+---------------------------------------
+
+The proofs cover every form of mutant 110 in which a load of ``k`` wins
+over the idle clear, not a form that drops the clear altogether. As a
+probe, outside sign-off and the make targets, the top's bench ran its
+``rls`` run (``+test=rls +seed=3``, the simulator with a random two-state
+start, ``--two-state=random:1``) on copies of the RTL with
+``k_never_cleared.patch`` and with ``mutant_110.patch``, and on the RTL:
+
+=============================== ==============================================
+RTL                             ``rls`` run
+=============================== ==============================================
+as committed                    BENCH PASS, 9,491 core edges
+``mutant_110.patch``            BENCH PASS
+``k_never_cleared.patch``       BENCH FAIL, 12 errors, the first at core edge
+                                357 (decisions of case word 60)
+=============================== ==============================================
+
+The bench catches the form without the clear, and sign-off's survivor
+passed every run, so the survivor is not that form. The probe is one run
+in a different simulator from sign-off's; it is not part of any check.
