@@ -71,5 +71,6 @@ as committed                    BENCH PASS, 9,491 core edges
 =============================== ==============================================
 
 The bench catches the form without the clear, and sign-off's survivor
-passed every run, so the survivor is not that form. The probe is one run
-in a different simulator from sign-off's; it is not part of any check.
+passed every run, so the survivor is not that form. Forms that drop the
+clear of one ``k[i]`` only were not probed. The probe is one run in a
+different simulator from sign-off's; it is not part of any check.
