@@ -156,9 +156,9 @@ form, in which every load of ``k`` wins over the clear
 (``k_clear_last.patch``), passes the same proofs, so the result holds for
 any form of the mutant in which a load of ``k`` wins over the idle clear.
 A form that drops the clear altogether is not covered: the step proofs fail
-on it (``k_never_cleared.patch``, below), and in a probe the top's ``rls``
-run failed on it too, so the survivor, which passes every run, is not that
-form (run c07).
+on it (``k_never_cleared.patch``, below). In a probe the top's ``rls`` run
+failed on it and on each form that drops the clear of one ``k[i]``, so the
+survivor, which passes every run, is none of those (run c07).
 
 The control proof also holds two properties beside the mutant (run c07):
 R12 of the specification, that every update ends within a slot of its

@@ -68,9 +68,16 @@ as committed                    BENCH PASS, 9,491 core edges
 ``mutant_110.patch``            BENCH PASS
 ``k_never_cleared.patch``       BENCH FAIL, 12 errors, the first at core edge
                                 357 (decisions of case word 60)
+the clear of ``k[0]`` only      BENCH FAIL (also in ``workload`` and
+dropped (``!busy && i != 0``)   ``rls_review``)
+the same for ``k[1]``           BENCH FAIL (also in ``workload`` and
+                                ``rls_review``)
+the same for ``k[2]``           BENCH FAIL (also in ``workload`` and
+                                ``rls_review``)
 =============================== ==============================================
 
-The bench catches the form without the clear, and sign-off's survivor
-passed every run, so the survivor is not that form. Forms that drop the
-clear of one ``k[i]`` only were not probed. The probe is one run in a
-different simulator from sign-off's; it is not part of any check.
+The bench catches every form that drops a clear, and sign-off's survivor
+passed every run, so the survivor is none of them, which leaves the forms
+in which a load wins over the clear, the ones the proofs cover. The
+one-``k[i]`` copies were written in the probe's folder only. The probe ran
+in a different simulator from sign-off's and is not part of any check.
