@@ -122,7 +122,8 @@ First review
      - Each cell runs its vectoring and its rows' rotations in lockstep,
        14 cycles a cell.
      - assertion in ``rls_engine`` (update ends within 64 cycles), active
-       in every bench run
+       in every bench run; unbounded proof for the engine in its
+       environment, a deferred write included (``make formal``, run c07)
 
 Second review
 -------------
@@ -155,7 +156,8 @@ Second review
        until the first word computed with the committed set is in
        ``ffe_b``.
      - bench ``rls_review`` (inverse commit during an update, hold with
-       swaps stopped): pass
+       swaps stopped): pass; unbounded proof that no capture follows the
+       cancel on the next edge (``make formal``, run c05)
    * - S3
      - A core reset during a pending commit stalled every staging write
        with wait states for the whole reset, which can hang the bus.
