@@ -57,8 +57,8 @@ Which form of the clear the survivor is
 The proofs cover every form of mutant 110 in which a load of ``k`` wins
 over the idle clear, not a form that drops the clear altogether. As a
 probe, outside sign-off and the make targets, the top's bench ran its
-``rls`` run (``+test=rls +seed=3``, the simulator with a random two-state
-start, ``--two-state=random:1``) on copies of the RTL with
+``rls`` run (``+test=rls +seed=3``, in the project's simulator from a
+random two-state start) on copies of the RTL with
 ``k_never_cleared.patch`` and with ``mutant_110.patch``, and on the RTL:
 
 =============================== ==============================================
