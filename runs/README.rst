@@ -517,3 +517,14 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`ci11_clean_clone`
+   * - r05
+     - ea8667d
+     - both
+     - ``make -j2 signoff`` from a clean checkout with the new own checks (60.7 minutes): SIGNOFF OPEN at both levels on the power goals only, every own check passing (formal, 32 reset seeds, 16 scan captures), layouts equal to r04's
+     - +25.7
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 7,564
+     - :doc:`r05_clean_signoff`
