@@ -528,3 +528,14 @@ run that decided something has a record beside this table.
      - 0
      - 7,564
      - :doc:`r05_clean_signoff`
+   * - ci12
+     - 092c579
+     - both
+     - CI on a clean clone, alone on the machine: 19.4 minutes, exit 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci12_clean_clone`
