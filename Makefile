@@ -1,8 +1,11 @@
 # Blackthorn-SVR: builds, checks and sign-off
 #
-# make            both levels to GDS and the hand-off views
+# make            both levels of both grades to GDS and the hand-off views
 # make ci         the landing checks (the README's test command)
 # make signoff    every level from a clean checkout, sign-off and own checks
+#
+# GRADE=g20 points the level targets (tile-*, top-*, checks-layout, handoff)
+# at the 20 GBd grade; without it they build the 18 GBd grade.
 
 .DEFAULT_GOAL := all
 
@@ -11,6 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
+include flow/grade.mk
 include tools/tools.mk
 include tools/top.mk
 include flow/eq_tile.mk
@@ -18,14 +22,23 @@ include flow/blackthorn.mk
 include scripts/checks.mk
 include eco/eco.mk
 include flow/blackthorn_eco.mk
+include scripts/trial.mk
 
 PYTHON ?= python3
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(grade_suffix)
 
-.PHONY: all model cases ci ci-function-top ci-function-tile ci-layout ci-layout-early ci-early ci-floorplan \
-        signoff signoff-tile signoff-top signoff-eco handoff
+.PHONY: all all-g18 all-g20 grade-all model cases ci ci-function-top ci-function-tile ci-layout ci-layout-early \
+        ci-early ci-floorplan ci-g20 signoff signoff-g18 signoff-g20 signoff-tile signoff-top signoff-eco handoff
 
-all: tile-all top-all handoff
+all: all-g18 all-g20
+
+all-g18:
+	$(MAKE) --no-print-directory grade-all GRADE=
+
+all-g20:
+	$(MAKE) --no-print-directory grade-all GRADE=g20
+
+grade-all: tile-all top-all handoff
 
 # reference model
 model:
@@ -40,7 +53,7 @@ cases:
 # seconds and run first.
 ci: model
 	$(MAKE) xcheck xcheck-fault formal
-	$(MAKE) -j 3 ci-function-top ci-function-tile ci-layout-early
+	$(MAKE) -j 3 ci-function-top ci-function-tile ci-layout-early ci-g20
 
 ci-function-top:
 	signoff run signoff/blackthorn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_blackthorn
@@ -57,6 +70,14 @@ ci-layout: tile-place tile-check tile-equiv-synth tile-equiv-place tile-pin-plan
 ci-early: tile-early top-synth
 	signoff run signoff/blackthorn.toml --early build/blackthorn/1_synth.v --out build/signoff/ci_blackthorn_early
 
+# The 20 GBd grade shares the RTL and the testbench, so the function checks
+# above serve it too. Its levels add the lock check and the early check of
+# the placed tile.
+ci-g20:
+	signoff run signoff/eq_tile_g20.toml --only lock --out build/signoff/ci_eq_tile_g20_lock
+	signoff run signoff/blackthorn_g20.toml --only lock --out build/signoff/ci_blackthorn_g20_lock
+	$(MAKE) --no-print-directory tile-early GRADE=g20
+
 # The top from synthesis to its pins against the placed tile's abstract, in
 # a folder of its own, and its floorplan check.
 CI_TOP_DIR := build/ci/blackthorn
@@ -65,19 +86,27 @@ ci-floorplan: ci-layout
 	$(MAKE) top-ci-check-floorplan TOP_DIR=$(CI_TOP_DIR) TOP_TILE_VIEWS=$(TILE_CI_VIEWS) \
 	  TOP_TILE_READY=$(TILE_CI_VIEWS)/views.done
 
-# full sign-off, tile first: the top's levels check reads the tile's run,
-# and the own checks read both runs' netlists and parasitics. Releases 1.0
-# and 1.1 are rebuilt from their own commits (README.rst).
-signoff: signoff-top
-	$(MAKE) checks
+# full sign-off of both grades, each tile first: the top's levels check
+# reads the tile's run, and the own checks read both runs' netlists and
+# parasitics. The RTL checks run with the 18 GBd grade's. Releases 1.0 and
+# 1.1 are rebuilt from their own commits (README.rst).
+signoff: signoff-g18 signoff-g20
+
+signoff-g18:
+	$(MAKE) --no-print-directory signoff-top GRADE=
+	$(MAKE) --no-print-directory checks GRADE=
+
+signoff-g20:
+	$(MAKE) --no-print-directory signoff-top GRADE=g20
+	$(MAKE) --no-print-directory checks-layout GRADE=g20
 
 signoff-tile: tile-all
-	signoff run signoff/eq_tile.toml --out build/signoff/eq_tile
+	signoff run signoff/$(TILE_LEVEL).toml --out build/signoff/$(TILE_LEVEL)
 
 # the top's configuration compares the committed abstract and timing models
 # with rebuilt ones, so the views are built and checked before it runs
 signoff-top: top-all top-check-views signoff-tile
-	signoff run signoff/blackthorn.toml --out build/signoff/blackthorn
+	signoff run signoff/$(TOP_LEVEL).toml --out build/signoff/$(TOP_LEVEL)
 
 signoff-eco: eco-all eco-check-views signoff-top
 	signoff run signoff/blackthorn_$(ECO).toml --out build/signoff/blackthorn_$(ECO)
@@ -95,5 +124,5 @@ handoff: tile-all top-all top-check-views top-views-timing
 	  cp $(TOP_DIR)/6_final_$$corner.spef $(HANDOFF)/blackthorn_$$corner.spef || exit 1; \
 	  cp $(TILE_DIR)/6_final_$$corner.spef $(HANDOFF)/eq_tile_$$corner.spef || exit 1; \
 	done
-	cp constraints/blackthorn_func.sdc constraints/blackthorn_shift.sdc $(HANDOFF)/
+	cp $(TOP_MODES) $(HANDOFF)/
 	ls -l $(HANDOFF)

@@ -2,7 +2,7 @@
 #
 # Each stage has a stamp that holds the hash of its inputs and changes only
 # when they do, so make redoes the stages whose inputs changed in content.
-# Every stage writes a database and a DEF into build/blackthorn.
+# Every stage writes a database and a DEF into build/blackthorn (build/blackthorn_g20).
 
 ifndef LAYOUT
 include tools/tools.mk
@@ -10,27 +10,31 @@ endif
 ifndef SYNTHESIZE_TOP
 include tools/top.mk
 endif
+ifndef TOP_LEVEL
+include flow/grade.mk
+endif
 
 top_default_goal := $(.DEFAULT_GOAL)
 
-TOP_DIR ?= build/blackthorn
+TOP_DIR ?= build/$(TOP_LEVEL)
 TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_LOGS := $(TOP_DIR)/logs
 TOP_MODELS := rtl/ICGx1_ASAP7_75t_R.sv
 TOP_RTL := rtl/bt_pkg.sv $(filter-out rtl/bt_pkg.sv rtl/eq_tile% $(TOP_MODELS),$(sort $(wildcard rtl/*.sv)))
-TOP_SDC := constraints/blackthorn_func.sdc
-TOP_MODES := $(TOP_SDC) constraints/blackthorn_shift.sdc
-TOP_TILE_VIEWS ?= build/eq_tile/views
+TOP_SDC := constraints/$(TOP_LEVEL)_func.sdc
+TOP_MODES := $(TOP_SDC) constraints/$(TOP_LEVEL)_shift.sdc
+TOP_GRADE_SETTINGS := $(wildcard flow/blackthorn/settings$(grade_suffix).tcl)
+TOP_TILE_VIEWS ?= build/$(TILE_LEVEL)/views
 TOP_TILE_LEF := $(TOP_TILE_VIEWS)/eq_tile.lef
 TOP_TILE_LIB := $(TOP_TILE_VIEWS)/eq_tile_SS.lib
 TOP_TILE_LIBS := $(foreach corner,SS TT FF,$(TOP_TILE_VIEWS)/eq_tile_$(corner).lib)
-TOP_TILE_GDS ?= build/eq_tile/6_final.gds
+TOP_TILE_GDS ?= build/$(TILE_LEVEL)/6_final.gds
 TOP_CORNERS := SS TT FF
 TOP_HOOK_FILES := $(wildcard $(addprefix $(LAYOUT_HOOKS)/,estimates.tcl place_settings.tcl long_nets.tcl \
   top_clock_tree.tcl repair_settings.tcl routed_repair.tcl))
-TOP_COMMON := flow/asap7.tcl flow/blackthorn/settings.tcl flow/blackthorn/common.tcl $(TOP_HOOK_FILES)
+TOP_COMMON := flow/asap7.tcl flow/blackthorn/settings.tcl $(TOP_GRADE_SETTINGS) flow/blackthorn/common.tcl $(TOP_HOOK_FILES)
 TOP_ENV := TOP_BUILD=$(TOP_DIR) TOP_THREADS=$(TOOL_THREADS) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
-  TOP_HOOKS=$(LAYOUT_HOOKS)
+  TOP_HOOKS=$(LAYOUT_HOOKS) $(if $(GRADE),TOP_SDC=$(TOP_SDC) TOP_GRADE_SETTINGS=$(TOP_GRADE_SETTINGS))
 TOP_ROUTE_ENV := $(subst TOP_THREADS=$(TOOL_THREADS),TOP_THREADS=$(TOP_ROUTE_THREADS),$(TOP_ENV))
 TOP_PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
@@ -72,7 +76,7 @@ top-stamps:
 
 # stamps: always refreshed, rewritten only on new content
 $(TOP_STAMPS)/1_synth.stamp: top-stamps $(TOP_TILE_READY)
-	@scripts/stamp.sh $@ tools/synth_top.tcl flow/asap7.tcl flow/blackthorn/settings.tcl \
+	@scripts/stamp.sh $@ tools/synth_top.tcl flow/asap7.tcl flow/blackthorn/settings.tcl $(TOP_GRADE_SETTINGS) \
 	  $(TOP_RTL) $(TOP_SDC) $(TOP_TILE_LIB) -- $(SYNTHESIZE_TOP)
 
 $(TOP_STAMPS)/2_1_floorplan.stamp: top-stamps $(TOP_DIR)/1_synth.v
@@ -147,7 +151,7 @@ $(TOP_STAMPS)/check_replication.stamp: top-stamps $(TOP_DIR)/3_2_replicate.odb
 	  $(TOP_COMMON) -- $(LAYOUT)
 
 $(TOP_STAMPS)/check_%.stamp: top-stamps $(TOP_DIR)/3_3_spares.odb
-	@scripts/stamp.sh $@ $(TOP_DIR)/3_3_spares.def constraints/blackthorn_$*.sdc scripts/check_top_constraints.tcl \
+	@scripts/stamp.sh $@ $(TOP_DIR)/3_3_spares.def constraints/$(TOP_LEVEL)_$*.sdc scripts/check_top_constraints.tcl \
 	  $(TOP_COMMON) -- $(LAYOUT)
 
 $(TOP_STAMPS)/pictures.stamp: top-stamps $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
@@ -218,7 +222,7 @@ $(TOP_STAMPS)/check_replication.pass: $(TOP_STAMPS)/check_replication.stamp
 
 $(TOP_STAMPS)/check_func.pass $(TOP_STAMPS)/check_shift.pass: $(TOP_STAMPS)/check_%.pass: $(TOP_STAMPS)/check_%.stamp
 	@rm -f $@
-	$(TOP_ENV) TOP_STAGE=3_3_spares TOP_MODE=$* $(LAYOUT) scripts/check_top_constraints.tcl \
+	$(TOP_ENV) TOP_STAGE=3_3_spares TOP_MODE=$* TOP_MODE_SDC=constraints/$(TOP_LEVEL)_$*.sdc $(LAYOUT) scripts/check_top_constraints.tcl \
 	  > $(TOP_LOGS)/check_$*.log 2>&1 || { grep "^check" $(TOP_LOGS)/check_$*.log; tail -5 $(TOP_LOGS)/check_$*.log; false; }
 	@grep "^check:" $(TOP_LOGS)/check_$*.log | tee $@
 
@@ -311,14 +315,14 @@ $(TOP_STAMPS)/views_timing.done: $(TOP_STAMPS)/views_timing.stamp
 
 # constraints and taps of the placed top, by the sign-off tool
 top-early: top-replicate
-	signoff run signoff/blackthorn.toml --early $(TOP_DIR)/3_3_spares.def --out $(TOP_DIR)/signoff_early
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_DIR)/3_3_spares.def --out $(TOP_DIR)/signoff_early
 
 # the sign-off of the routed top: timing, layout, decks and logic alone, or whole
 top-signoff-layout: top-gds
-	signoff run signoff/blackthorn.toml --out build/signoff/blackthorn.layout --only timing,layout,decks,logic
+	signoff run signoff/$(TOP_LEVEL).toml --out build/signoff/$(TOP_LEVEL).layout --only timing,layout,decks,logic
 
 top-signoff: top-gds
-	signoff run signoff/blackthorn.toml --out build/signoff/blackthorn
+	signoff run signoff/$(TOP_LEVEL).toml --out build/signoff/$(TOP_LEVEL)
 
 top-clean:
 	rm -rf $(TOP_DIR)

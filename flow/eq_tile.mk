@@ -6,18 +6,24 @@
 ifndef LAYOUT
 include tools/tools.mk
 endif
+ifndef TILE_LEVEL
+include flow/grade.mk
+endif
 
 # keep the including Makefile's default goal
 tile_default_goal := $(.DEFAULT_GOAL)
 
-TILE_DIR := build/eq_tile
+TILE_DIR := build/$(TILE_LEVEL)
 TILE_STAMPS := $(TILE_DIR)/stamps
 TILE_LOGS := $(TILE_DIR)/logs
 TILE_PACKAGES := rtl/bt_pkg.sv $(wildcard rtl/eq_tile_pkg.sv)
 TILE_RTL := $(TILE_PACKAGES) rtl/clock_gate.sv $(filter-out $(TILE_PACKAGES),$(sort $(wildcard rtl/eq_tile*.sv)))
-TILE_SDC := constraints/eq_tile_layout.sdc constraints/eq_tile_clocks.sdc constraints/eq_tile_ports.sdc
-TILE_COMMON := flow/asap7.tcl flow/eq_tile/common.tcl
-TILE_ENV := TILE_BUILD=$(TILE_DIR) TILE_THREADS=$(TOOL_THREADS) TILE_HOOKS=$(LAYOUT_HOOKS)
+TILE_LAYOUT_SDC := constraints/$(TILE_LEVEL)_layout.sdc
+TILE_SDC := $(TILE_LAYOUT_SDC) constraints/eq_tile_clocks.sdc constraints/$(TILE_LEVEL)_ports.sdc
+TILE_GRADE_SETTINGS := $(wildcard flow/eq_tile/settings$(grade_suffix).tcl)
+TILE_COMMON := flow/asap7.tcl flow/eq_tile/common.tcl $(TILE_GRADE_SETTINGS)
+TILE_ENV := TILE_BUILD=$(TILE_DIR) TILE_THREADS=$(TOOL_THREADS) TILE_HOOKS=$(LAYOUT_HOOKS) \
+  $(if $(GRADE),TILE_LAYOUT_SDC=$(TILE_LAYOUT_SDC) TILE_GRADE_SETTINGS=$(TILE_GRADE_SETTINGS))
 TILE_CORNERS := SS TT FF
 
 # kit files of the GDS merge
@@ -128,7 +134,7 @@ $(TILE_STAMPS)/views.stamp: tile-stamps $(TILE_DIR)/6_final.odb tile-reports
 
 # stages
 $(TILE_DIR)/synth.v: $(TILE_STAMPS)/synth.stamp $(TILE_ACTIVITY)
-	TILE_ACTIVITY=$(TILE_ACTIVITY) $(SYNTHESIZE) eq_tile $(TILE_DIR) $(TOOL_THREADS) constraints/eq_tile_layout.sdc $(TILE_RTL) \
+	TILE_ACTIVITY=$(TILE_ACTIVITY) $(SYNTHESIZE) eq_tile $(TILE_DIR) $(TOOL_THREADS) $(TILE_LAYOUT_SDC) $(TILE_RTL) \
 	  > $(TILE_LOGS)/1_synth.log 2>&1 || { tail -20 $(TILE_LOGS)/1_synth.log; false; }
 	@cat $(TILE_DIR)/reports/synth_results.txt $(TILE_DIR)/reports/synth_vt.txt
 
@@ -256,7 +262,7 @@ tile-pin-plan-test: $(TILE_DIR)/synth.v
 # CI: abstract and slow timing model of the placed tile for the top's
 # floorplan. They stay in a folder of their own, so that a full build never
 # takes them for the routed tile's views.
-TILE_CI_VIEWS ?= build/ci/eq_tile
+TILE_CI_VIEWS ?= build/ci/$(TILE_LEVEL)
 tile-ci-views: $(TILE_CI_VIEWS)/views.done
 
 $(TILE_CI_VIEWS)/views.stamp: tile-stamps $(TILE_DIR)/3_place.odb
@@ -270,11 +276,11 @@ $(TILE_CI_VIEWS)/views.done: $(TILE_CI_VIEWS)/views.stamp
 
 # constraints and taps of the placed tile, by the sign-off tool
 tile-early: tile-place
-	signoff run signoff/eq_tile.toml --early $(TILE_DIR)/3_place.def --out $(TILE_DIR)/signoff_early
+	signoff run signoff/$(TILE_LEVEL).toml --early $(TILE_DIR)/3_place.def --out $(TILE_DIR)/signoff_early
 
 # the whole sign-off of the routed tile
 tile-signoff: tile-gds
-	signoff run signoff/eq_tile.toml --out build/signoff/eq_tile
+	signoff run signoff/$(TILE_LEVEL).toml --out build/signoff/$(TILE_LEVEL)
 
 tile-clean:
 	rm -rf $(TILE_DIR)

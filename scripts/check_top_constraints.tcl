@@ -2,9 +2,10 @@
 source flow/blackthorn/common.tcl
 
 set mode $::env(TOP_MODE)
+set mode_sdc [expr {[info exists ::env(TOP_MODE_SDC)] ? $::env(TOP_MODE_SDC) : "constraints/blackthorn_$mode.sdc"}]
 read_kit
 read_db $build_dir/$::env(TOP_STAGE).odb
-read_sdc_strict constraints/blackthorn_$mode.sdc
+read_sdc_strict $mode_sdc
 set_layer_values
 estimate_parasitics -placement
 
@@ -16,7 +17,7 @@ proc judge {name pass detail} {
   }
 }
 
-judge ${mode}_queries 1 "every query of constraints/blackthorn_$mode.sdc finds its objects"
+judge ${mode}_queries 1 "every query of $mode_sdc finds its objects"
 set clean [check_setup -verbose]
 judge ${mode}_endpoints $clean "check_setup: clocks, delays, unconstrained endpoints, loops"
 puts [format "check: %s worst setup slack %.1f ps, worst hold slack %.1f ps" $mode \

@@ -7,11 +7,15 @@ ifndef SIMULATE
 include tools/checks.mk
 endif
 
+ifndef TILE_LEVEL
+include flow/grade.mk
+endif
+
 checks_default_goal := $(.DEFAULT_GOAL)
 
-CHECKS_DIR ?= build/checks
-CHECK_TILE_DIR ?= build/eq_tile
-CHECK_TOP_DIR ?= build/blackthorn
+CHECKS_DIR ?= build/checks$(grade_suffix)
+CHECK_TILE_DIR ?= build/$(TILE_LEVEL)
+CHECK_TOP_DIR ?= build/$(TOP_LEVEL)
 CHECK_SIGNOFF_DIR ?= build/signoff
 CHECK_TILE_LEF ?= $(CHECK_TILE_DIR)/views/eq_tile.lef
 CHECK_TILE_LIB ?= $(CHECK_TILE_DIR)/views/eq_tile_SS.lib
@@ -26,10 +30,14 @@ CHECK_TILE_NETLIST ?= $(or $(call latest,$(CHECK_TILE_DIR)/3_place.v $(CHECK_TIL
 CHECK_TOP_STAGE ?= $(basename $(notdir $(call latest,$(CHECK_TOP_DIR)/[0-9]_*.odb)))
 CHECK_TOP_DB = $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb
 
-.PHONY: checks scancheck-tile scancheck-top xcheck xcheck-mixed xcheck-fault formal flat balance replication metrics \
-        check-top-netlist check-flat-SS check-flat-FF check-replication-final check-replication-rebuild
+.PHONY: checks checks-layout scancheck-tile scancheck-top xcheck xcheck-mixed xcheck-fault formal flat balance \
+        replication metrics check-top-netlist check-flat-SS check-flat-FF check-replication-final \
+        check-replication-rebuild
 
+# The RTL checks (four-state reset, formal) serve both grades; the layout
+# checks run on the grade that GRADE names.
 checks: scancheck-tile scancheck-top xcheck xcheck-fault formal flat balance metrics replication
+checks-layout: scancheck-tile scancheck-top flat balance metrics replication
 
 # netlist and estimated parasitics of the top's latest stage
 check-top-netlist:
@@ -191,8 +199,9 @@ formal:
 # Flat timing reads both levels as the sign-off runs wrote them. Until the
 # top has had one, its latest stage stands in with estimated parasitics and
 # ideal clocks, which the verdicts refuse.
-CHECK_TOP_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)/blackthorn
-FLAT_TILE_NETLIST ?= $(CHECK_SIGNOFF_DIR)/eq_tile/layout/final.v
+CHECK_TOP_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)/$(TOP_LEVEL)
+CHECK_TILE_SIGNOFF ?= $(CHECK_SIGNOFF_DIR)/$(TILE_LEVEL)
+FLAT_TILE_NETLIST ?= $(CHECK_TILE_SIGNOFF)/layout/final.v
 FLAT_TOP_NETLIST ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
 flat_mode = $(if $(call latest,$(FLAT_TOP_NETLIST)),routed,placed)
 flat_top_netlist = $(if $(filter routed,$(flat_mode)),$(FLAT_TOP_NETLIST),$(CHECKS_DIR)/top/netlist.v)
@@ -202,9 +211,9 @@ check-flat-SS check-flat-FF: check-flat-%: check-top-netlist
 	@mkdir -p $(CHECKS_DIR)/flat
 	@rm -f $(CHECKS_DIR)/flat/$*.txt
 	@echo "flat timing at $*, top $(flat_mode)"
-	@FLAT_CORNER=$* FLAT_MODE=$(flat_mode) FLAT_REPORT=$(CHECKS_DIR)/flat/$* \
+	@FLAT_CORNER=$* FLAT_MODE=$(flat_mode) FLAT_REPORT=$(CHECKS_DIR)/flat/$* FLAT_SDC=constraints/$(TOP_LEVEL)_func.sdc \
 	  FLAT_TOP_NETLIST=$(flat_top_netlist) FLAT_TOP_SPEF=$(call flat_top_spef,$*) \
-	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(CHECK_SIGNOFF_DIR)/eq_tile/parasitics/$*.spef \
+	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(CHECK_TILE_SIGNOFF)/parasitics/$*.spef \
 	  $(CHECK_LAYOUT) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$*.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/flat/$*.log; echo "FAIL: flat timing at $* did not run"; exit 1; }
 
@@ -240,14 +249,18 @@ exceptions:
 # The top's replication check on its latest stage, and a clean build of the
 # top through replication that must make the same copies. The clean build
 # takes the tile's views as they stand and never rebuilds the tile.
-CHECK_TOP_ENV = TOP_BUILD=$(CHECK_TOP_DIR) TOP_THREADS=$(TOOL_THREADS) TILE_LEF=$(CHECK_TILE_LEF) TILE_LIB=$(CHECK_TILE_LIB)
+CHECK_TOP_ENV = TOP_BUILD=$(CHECK_TOP_DIR) TOP_THREADS=$(TOOL_THREADS) TILE_LEF=$(CHECK_TILE_LEF) TILE_LIB=$(CHECK_TILE_LIB) \
+  $(if $(GRADE),TOP_SDC=$(TOP_SDC) TOP_GRADE_SETTINGS=$(TOP_GRADE_SETTINGS))
 REBUILD_DIR = $(CHECKS_DIR)/rebuild
 
-# runs/replication.tsv is the committed record of the copies, so a build
-# that copies other registers shows against it as well as against its rebuild.
+# runs/replication.tsv (runs/replication_g20.tsv) is the committed record of
+# the copies, so a build that copies other registers shows against it as
+# well as against its rebuild.
+REPLICATION_RECORD ?= runs/replication$(grade_suffix).tsv
+
 replication: check-replication-final check-replication-rebuild
 	python3 scripts/compare_replication.py $(CHECK_TOP_DIR)/reports/replication.tsv $(REBUILD_DIR)/reports/replication.tsv
-	python3 scripts/compare_replication.py runs/replication.tsv $(CHECK_TOP_DIR)/reports/replication.tsv
+	python3 scripts/compare_replication.py $(REPLICATION_RECORD) $(CHECK_TOP_DIR)/reports/replication.tsv
 
 check-replication-final:
 	@mkdir -p $(CHECKS_DIR)
@@ -276,16 +289,16 @@ metrics:
 	@mkdir -p $(CHECKS_DIR)/metrics
 	@rm -f $(CHECKS_DIR)/metrics/*.txt
 	METRICS_LEVEL=eq_tile METRICS_DB=$(CHECK_TILE_DIR)/6_final.odb METRICS_SPEF=$(CHECK_TILE_DIR)/6_final_SS.spef \
-	  METRICS_SDC=constraints/eq_tile_func.sdc METRICS_OUT=$(CHECKS_DIR)/metrics/eq_tile.txt \
+	  METRICS_SDC=constraints/$(TILE_LEVEL)_func.sdc METRICS_OUT=$(CHECKS_DIR)/metrics/eq_tile.txt \
 	  $(CHECK_LAYOUT) scripts/layout_metrics.tcl > $(CHECKS_DIR)/metrics/eq_tile.log 2>&1 \
 	  || { tail -3 $(CHECKS_DIR)/metrics/eq_tile.log; rm -f $(CHECKS_DIR)/metrics/eq_tile.txt; }
 	METRICS_LEVEL=blackthorn METRICS_DB=$(CHECK_TOP_DB) METRICS_TILE_LIB=$(CHECK_TILE_LIB) \
 	  $(if $(METRICS_TOP_SPEF),METRICS_SPEF=$(METRICS_TOP_SPEF)) \
-	  METRICS_SDC=constraints/blackthorn_func.sdc METRICS_OUT=$(CHECKS_DIR)/metrics/blackthorn.txt \
+	  METRICS_SDC=constraints/$(TOP_LEVEL)_func.sdc METRICS_OUT=$(CHECKS_DIR)/metrics/blackthorn.txt \
 	  $(CHECK_LAYOUT) scripts/layout_metrics.tcl > $(CHECKS_DIR)/metrics/blackthorn.log 2>&1 \
 	  || { tail -3 $(CHECKS_DIR)/metrics/blackthorn.log; rm -f $(CHECKS_DIR)/metrics/blackthorn.txt; }
 	python3 scripts/check_metrics.py --layout $(CHECKS_DIR)/metrics/eq_tile.txt $(CHECKS_DIR)/metrics/blackthorn.txt \
-	  --signoff $(CHECK_SIGNOFF_DIR)/eq_tile/report.json $(CHECK_TOP_SIGNOFF)/report.json \
+	  --signoff $(CHECK_TILE_SIGNOFF)/report.json $(CHECK_TOP_SIGNOFF)/report.json \
 	  --out $(CHECKS_DIR)/metrics.txt
 
 # The own checks of an ECO's top: scan shift and capture against the
@@ -308,11 +321,11 @@ checks-eco: eco-src
 .PHONY: check-replication-record
 check-replication-record:
 	@mkdir -p $(CHECKS_DIR)
-	@$(CHECK_TOP_ENV) TOP_STAGE=$(CHECK_TOP_STAGE) REPLICATION_RECORD=runs/replication.tsv \
+	@$(CHECK_TOP_ENV) TOP_STAGE=$(CHECK_TOP_STAGE) REPLICATION_RECORD=$(REPLICATION_RECORD) \
 	  REPLICATION_OUT=$(CHECKS_DIR)/replication_record.tsv $(CHECK_LAYOUT) scripts/replication_record.tcl \
 	  > $(CHECKS_DIR)/replication_record.log 2>&1 \
 	  || { grep "^replication record" $(CHECKS_DIR)/replication_record.log; tail -3 $(CHECKS_DIR)/replication_record.log; \
 	       echo "REPLICATION FAIL: the copies of $(CHECK_TOP_STAGE) were not measured"; exit 1; }
-	python3 scripts/compare_replication.py runs/replication.tsv $(CHECKS_DIR)/replication_record.tsv
+	python3 scripts/compare_replication.py $(REPLICATION_RECORD) $(CHECKS_DIR)/replication_record.tsv
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -25,7 +25,7 @@ for {set tile 0} {$tile < $tile_count} {incr tile} {
 # own trees go unseen with them.
 set port_loads [get_pins -quiet -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]
 set clock_tree_built [expr {$routed || [llength $port_loads] < 64}]
-read_sdc constraints/blackthorn_func.sdc
+read_sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/blackthorn_func.sdc"}]
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

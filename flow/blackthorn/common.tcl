@@ -2,11 +2,14 @@
 
 source flow/asap7.tcl
 source flow/blackthorn/settings.tcl
+if {[info exists ::env(TOP_GRADE_SETTINGS)] && $::env(TOP_GRADE_SETTINGS) ne ""} {
+  source $::env(TOP_GRADE_SETTINGS)
+}
 
 set build_dir $::env(TOP_BUILD)
 set tile_lef $::env(TILE_LEF)
 set tile_lib $::env(TILE_LIB)
-set func_sdc constraints/blackthorn_func.sdc
+set func_sdc [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "constraints/blackthorn_func.sdc"}]
 set_thread_count $::env(TOP_THREADS)
 
 # The tile's timing views lie side by side, one file a corner.

@@ -4,7 +4,7 @@ source flow/asap7.tcl
 
 set design eq_tile
 set build_dir $::env(TILE_BUILD)
-set layout_sdc constraints/eq_tile_layout.sdc
+set layout_sdc [expr {[info exists ::env(TILE_LAYOUT_SDC)] ? $::env(TILE_LAYOUT_SDC) : "constraints/eq_tile_layout.sdc"}]
 set_thread_count $::env(TILE_THREADS)
 
 # floorplan targets
@@ -47,6 +47,11 @@ set hold_margin 5
 # routing
 set route_layers M2-M5
 set route_layer_adjustment 0.25
+
+# a speed grade's own settings over these
+if {[info exists ::env(TILE_GRADE_SETTINGS)] && $::env(TILE_GRADE_SETTINGS) ne ""} {
+  source $::env(TILE_GRADE_SETTINGS)
+}
 
 # One proc loads the kit for any stage: one corner, or several as scenes.
 proc read_kit {corners} {
