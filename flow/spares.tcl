@@ -51,9 +51,9 @@ proc spare_dbu {value} {
   expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}
 }
 
-# Registers whose names match one of the patterns, as {x y} in microns
-proc register_points {patterns} {
-  set points {}
+# Registers whose names match one of the patterns, as {name x y} in microns
+proc spare_registers {patterns} {
+  set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[string match $::spare_prefix* $name]} continue
@@ -68,16 +68,21 @@ proc register_points {patterns} {
     if {![[$inst getMaster] isSequential]} continue
     lassign [$inst getLocation] x y
     set master [$inst getMaster]
-    lappend points [list [spare_um [expr {$x + [$master getWidth] / 2}]] [spare_um [expr {$y + [$master getHeight] / 2}]]]
+    lappend registers [list $name [spare_um [expr {$x + [$master getWidth] / 2}]] [spare_um [expr {$y + [$master getHeight] / 2}]]]
   }
-  if {![llength $points]} {
+  if {![llength $registers]} {
     error "spares: no register matches $patterns"
   }
-  return $points
+  return $registers
 }
 
-# k centres of a group of points (k-means from evenly spaced points in x)
-proc spare_centres {points count} {
+proc register_points {patterns} {
+  lmap register [spare_registers $patterns] { lrange $register 1 2 }
+}
+
+# k centres of a group of points (k-means from evenly spaced points in x),
+# each kept spacing away from the taken centres where its group allows
+proc spare_centres {points count {taken {}} {spacing 0.0}} {
   set sorted [lsort -real -index 0 $points]
   set centres {}
   for {set i 0} {$i < $count} {incr i} {
@@ -110,7 +115,8 @@ proc spare_centres {points count} {
 
   # Each centre moves onto the register of its group with the least summed
   # distance to the others, so that a cluster lands among its registers even
-  # where they lie in several places.
+  # where they lie in several places. A register within spacing of a centre
+  # already taken is passed over unless every register of the group is.
   set members [lrepeat $count {}]
   foreach point $points {
     lassign $point px py
@@ -129,6 +135,8 @@ proc spare_centres {points count} {
   for {set i 0} {$i < $count} {incr i} {
     set best ""
     set best_sum Inf
+    set spaced ""
+    set spaced_sum Inf
     foreach candidate [lindex $members $i] {
       lassign $candidate cx cy
       set sum 0.0
@@ -139,12 +147,30 @@ proc spare_centres {points count} {
         set best $candidate
         set best_sum $sum
       }
+      if {$sum < $spaced_sum && [spare_distance $candidate $taken] >= $spacing} {
+        set spaced $candidate
+        set spaced_sum $sum
+      }
     }
-    if {$best ne ""} {
+    if {$spaced ne ""} {
+      lset centres $i $spaced
+    } elseif {$best ne ""} {
       lset centres $i $best
     }
+    lappend taken [lindex $centres $i]
   }
   return $centres
+}
+
+# Manhattan distance from a point to the nearest of some centres
+proc spare_distance {point centres} {
+  lassign $point px py
+  set nearest Inf
+  foreach centre $centres {
+    lassign $centre cx cy
+    set nearest [expr {min($nearest, abs($px - $cx) + abs($py - $cy))}]
+  }
+  return $nearest
 }
 
 # The nearest point of any row to a target, so that a cluster never lands
@@ -211,18 +237,82 @@ proc insert_spare_cluster {name x y clock_port} {
 }
 
 # Clusters near each group of registers, count clusters a group, their
-# flops on the group's clock; returns the clusters' names
+# flops on the group's clock; returns the clusters' names. Where
+# spare_spacing_um is set, no two centres lie closer than that if a group's
+# registers allow.
 proc insert_spare_groups {groups} {
+  set spacing [expr {[info exists ::spare_spacing_um] ? $::spare_spacing_um : 0.0}]
   set clusters {}
+  set taken {}
   foreach {group patterns count clock_port} $groups {
     set index 0
-    foreach centre [spare_centres [register_points $patterns] $count] {
+    foreach centre [spare_centres [register_points $patterns] $count $taken $spacing] {
       insert_spare_cluster ${group}_$index {*}$centre $clock_port
       lappend clusters ${group}_$index
+      lappend taken $centre
       incr index
     }
   }
   return $clusters
+}
+
+# More clusters until every register of the groups lies within reach of one
+# by the measure of the spare report. The farthest register left gets the
+# next cluster of its group at its own place, so the result depends only on
+# the placement. Returns the new clusters' names.
+proc cover_spare_reach {groups reach clusters} {
+  set centres [dict values [spare_cluster_centres]]
+  set left {}
+  foreach {group patterns count clock_port} $groups {
+    foreach register [spare_registers $patterns] {
+      lassign $register name x y
+      set distance [spare_distance [list $x $y] $centres]
+      if {$distance > $reach} {
+        lappend left [list $distance $group $clock_port $x $y]
+      }
+    }
+  }
+  set added {}
+  while {[llength $left]} {
+    set farthest [lindex $left 0]
+    foreach entry $left {
+      if {[lindex $entry 0] > [lindex $farthest 0]} {
+        set farthest $entry
+      }
+    }
+    lassign $farthest distance group clock_port x y
+    set index 0
+    while {"${group}_$index" in $clusters || "${group}_$index" in $added} {
+      incr index
+    }
+    insert_spare_cluster ${group}_$index $x $y $clock_port
+    lappend added ${group}_$index
+    set centre [spare_row_point $x $y]
+    set left [lmap entry $left {
+      lassign $entry distance group clock_port x y
+      set distance [expr {min($distance, [spare_distance [list $x $y] [list $centre]])}]
+      if {$distance <= $reach} continue
+      list $distance $group $clock_port $x $y
+    }]
+  }
+  return $added
+}
+
+# The same after legalization, which moves every cluster a little: a
+# register that the legalized clusters leave out of reach gets a cluster
+# and the rows are legalized again. Returns the new clusters' names.
+proc hold_spare_reach {groups reach clusters} {
+  set added {}
+  for {set round 0} {$round < 3} {incr round} {
+    set more [cover_spare_reach $groups $reach [concat $clusters $added]]
+    if {![llength $more]} {
+      return $added
+    }
+    puts "spares: [llength $more] more clusters after legalization: [join $more {, }]"
+    lappend added {*}$more
+    detailed_placement
+  }
+  error "spares: registers still beyond $reach um of a cluster after three rounds of legalization"
 }
 
 proc spare_cells {} {
@@ -323,18 +413,14 @@ proc planned_clusters {file} {
 
 # Distance from each group's registers to the nearest cluster
 proc spare_reach {groups centres} {
+  set places [dict values $centres]
   set lines {}
   foreach {group patterns count clock_port} $groups {
     set farthest 0.0
     set total 0.0
     set points [register_points $patterns]
     foreach point $points {
-      lassign $point px py
-      set nearest Inf
-      dict for {cluster centre} $centres {
-        lassign $centre cx cy
-        set nearest [expr {min($nearest, abs($px - $cx) + abs($py - $cy))}]
-      }
+      set nearest [spare_distance $point $places]
       set farthest [expr {max($farthest, $nearest)}]
       set total [expr {$total + $nearest}]
     }
@@ -342,6 +428,25 @@ proc spare_reach {groups centres} {
       $group [llength $points] [expr {$total / [llength $points]}] $farthest]
   }
   return $lines
+}
+
+# The register of each group farthest from the clusters: group, distance
+# in microns and register name
+proc spare_farthest {groups centres} {
+  set places [dict values $centres]
+  set result {}
+  foreach {group patterns count clock_port} $groups {
+    set worst {-1.0 ""}
+    foreach register [spare_registers $patterns] {
+      lassign $register name x y
+      set distance [spare_distance [list $x $y] $places]
+      if {$distance > [lindex $worst 0]} {
+        set worst [list $distance $name]
+      }
+    }
+    lappend result [list $group {*}$worst]
+  }
+  return $result
 }
 
 proc report_spares {file clusters groups} {

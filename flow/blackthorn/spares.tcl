@@ -51,7 +51,18 @@ foreach point [lsort -real -index 1 [lsort -real -index 0 $channel_points]] {
 }
 puts "spares: [llength $spare_clusters] clusters, $channel_index of them in channels"
 
+# Where the grade sets a reach, every control register gets a cluster
+# within it, the swap copies beside the tiles included.
+if {[info exists spare_reach_um]} {
+  set reach_clusters [cover_spare_reach $spare_groups $spare_reach_um $spare_clusters]
+  lappend spare_clusters {*}$reach_clusters
+  puts "spares: [llength $reach_clusters] more for a reach of $spare_reach_um um: [join $reach_clusters {, }]"
+}
+
 detailed_placement
+if {[info exists spare_reach_um]} {
+  lappend spare_clusters {*}[hold_spare_reach $spare_groups $spare_reach_um $spare_clusters]
+}
 check_placement -verbose
 global_connect
 check_supplies

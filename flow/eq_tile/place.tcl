@@ -12,10 +12,16 @@ check_constraints
 global_placement -timing_driven -density $place_density
 source flow/spares.tcl
 set spare_clusters [insert_spare_groups $spare_groups]
+if {[info exists spare_reach_um]} {
+  lappend spare_clusters {*}[cover_spare_reach $spare_groups $spare_reach_um $spare_clusters]
+}
 estimate_parasitics -placement
 buffer_ports
 repair_design
 detailed_placement
+if {[info exists spare_reach_um]} {
+  lappend spare_clusters {*}[hold_spare_reach $spare_groups $spare_reach_um $spare_clusters]
+}
 check_placement -verbose
 report_spares [report_file spares_3_place.txt] $spare_clusters $spare_groups
 
