@@ -285,4 +285,27 @@ tile-signoff: tile-gds
 tile-clean:
 	rm -rf $(TILE_DIR)
 
+# The spare reach check's own test: the tile's floorplan check with the
+# 20 GBd grade's limit must fail on the 18 GBd grade's placed tile, whose
+# farthest coefficient register lies 25.6 um from the nearest cluster, and
+# must fail on nothing but the reach.
+TILE_REACH_TEST_DIR ?= build/eq_tile
+TILE_REACH_TEST_SETTINGS ?= flow/eq_tile/settings_g20.tcl
+TILE_REACH_TEST_LOG ?= $(TILE_REACH_TEST_DIR)/logs/spare_reach_test.log
+
+.PHONY: tile-spare-reach-test
+
+tile-spare-reach-test: $(TILE_REACH_TEST_DIR)/3_place.odb
+	@mkdir -p $(dir $(TILE_REACH_TEST_LOG))
+	@if TILE_BUILD=$(TILE_REACH_TEST_DIR) TILE_THREADS=$(TOOL_THREADS) TILE_HOOKS=$(LAYOUT_HOOKS) \
+	     TILE_GRADE_SETTINGS=$(TILE_REACH_TEST_SETTINGS) TILE_STAGE=3_place $(LAYOUT) scripts/check_floorplan.tcl \
+	     > $(TILE_REACH_TEST_LOG) 2>&1; then \
+	  echo "SPARE-REACH-TEST FAIL: the tile's floorplan check passed $(TILE_REACH_TEST_DIR)/3_place"; exit 1; \
+	fi
+	@failed=$$(sed -n 's/^check: \([a-z_]*\) *FAIL .*/\1/p' $(TILE_REACH_TEST_LOG) | tr '\n' ' '); \
+	if ! grep -q "^check: reach_coefficients *FAIL " $(TILE_REACH_TEST_LOG) || [ -n "$$(echo $$failed | tr ' ' '\n' | grep -v '^reach_')" ]; then \
+	  tail -5 $(TILE_REACH_TEST_LOG); echo "SPARE-REACH-TEST FAIL: the check failed on $${failed:-no judged check}"; exit 1; \
+	fi; \
+	grep "^check: reach_" $(TILE_REACH_TEST_LOG); echo "SPARE-REACH-TEST PASS: the tile's check fails on $$failed"
+
 .DEFAULT_GOAL := $(tile_default_goal)

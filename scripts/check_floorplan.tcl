@@ -255,6 +255,20 @@ judge spares [expr {[llength $spare_flops] > 0 && ![llength $untied]}] \
 judge scan_en [expr {[llength $enabled] == [llength $flops] + [llength $gates]}] \
   "[llength $enabled] SE pins of [llength $flops] flops and [llength $gates] clock gates"
 
+# spare reach: the register of each group farthest from a cluster, held to
+# spare_reach_um where the grade sets it and reported otherwise
+source flow/spares.tcl
+set spare_places [spare_cluster_centres]
+foreach farthest [spare_farthest $spare_groups $spare_places] {
+  lassign $farthest group distance register
+  set detail [format "%s lies %.2f um from the nearest of %d clusters" $register $distance [dict size $spare_places]]
+  if {[info exists spare_reach_um]} {
+    judge reach_$group [expr {$distance <= $spare_reach_um}] [format "%s, limit %.1f um" $detail $spare_reach_um]
+  } else {
+    puts [format "check: %-12s info  %s, no limit set" reach_$group $detail]
+  }
+}
+
 if {[llength $failures]} {
   error "floorplan check failed: [join $failures {, }]"
 }

@@ -348,6 +348,20 @@ foreach region [$block getRegions] {
 }
 judge strip_use [expr {$fullest <= 1.0}] [format "%d strips, fullest %s at %.1f%%" $strip_count $fullest_name [expr {100 * $fullest}]]
 
+# spare reach: the register of each group farthest from a cluster, held to
+# spare_reach_um where the grade sets it and reported otherwise
+source flow/spares.tcl
+set spare_places [spare_cluster_centres]
+foreach farthest [spare_farthest $spare_groups $spare_places] {
+  lassign $farthest group distance register
+  set detail [format "%s lies %.2f um from the nearest of %d clusters" $register $distance [dict size $spare_places]]
+  if {[info exists spare_reach_um]} {
+    judge reach_$group [expr {$distance <= $spare_reach_um}] [format "%s, limit %.1f um" $detail $spare_reach_um]
+  } else {
+    puts [format "check: %-18s info  %s, no limit set" reach_$group $detail]
+  }
+}
+
 if {[llength $failures]} {
   error "check: failed [join $failures {, }]"
 }
