@@ -21,6 +21,10 @@ set scan_outputs [get_ports {scan_out[*]}]
 set_driving_cell -lib_cell $tile_driver -pin Y [all_inputs]
 set_load $tile_load [all_outputs]
 
+# The decisions drive the top's wire to the output buffers, at 800 ps a
+# path with no room for a weak driver: their load counts that wire.
+set_load 8 $decision_outputs
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 

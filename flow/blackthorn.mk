@@ -32,7 +32,7 @@ TOP_TILE_GDS ?= build/$(TILE_LEVEL)/6_final.gds
 TOP_CORNERS := SS TT FF
 TOP_HOOK_FILES := $(wildcard $(addprefix $(LAYOUT_HOOKS)/,estimates.tcl place_settings.tcl long_nets.tcl \
   top_clock_tree.tcl repair_settings.tcl routed_repair.tcl))
-TOP_COMMON := flow/asap7.tcl flow/blackthorn/settings.tcl $(TOP_GRADE_SETTINGS) flow/blackthorn/common.tcl $(TOP_HOOK_FILES)
+TOP_COMMON := flow/asap7.tcl flow/blackthorn/settings.tcl $(TOP_GRADE_SETTINGS) flow/blackthorn/common.tcl flow/vt_swap.tcl $(TOP_HOOK_FILES)
 TOP_ENV := TOP_BUILD=$(TOP_DIR) TOP_THREADS=$(TOOL_THREADS) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
   TOP_HOOKS=$(LAYOUT_HOOKS) $(if $(GRADE),TOP_SDC=$(TOP_SDC) TOP_GRADE_SETTINGS=$(TOP_GRADE_SETTINGS))
 TOP_ROUTE_ENV := $(subst TOP_THREADS=$(TOOL_THREADS),TOP_THREADS=$(TOP_ROUTE_THREADS),$(TOP_ENV))

@@ -21,7 +21,7 @@ TILE_RTL := $(TILE_PACKAGES) rtl/clock_gate.sv $(filter-out $(TILE_PACKAGES),$(s
 TILE_LAYOUT_SDC := constraints/$(TILE_LEVEL)_layout.sdc
 TILE_SDC := $(TILE_LAYOUT_SDC) constraints/eq_tile_clocks.sdc constraints/$(TILE_LEVEL)_ports.sdc
 TILE_GRADE_SETTINGS := $(wildcard flow/eq_tile/settings$(grade_suffix).tcl)
-TILE_COMMON := flow/asap7.tcl flow/eq_tile/common.tcl $(TILE_GRADE_SETTINGS)
+TILE_COMMON := flow/asap7.tcl flow/eq_tile/common.tcl flow/vt_swap.tcl $(TILE_GRADE_SETTINGS)
 TILE_ENV := TILE_BUILD=$(TILE_DIR) TILE_THREADS=$(TOOL_THREADS) TILE_HOOKS=$(LAYOUT_HOOKS) \
   $(if $(GRADE),TILE_LAYOUT_SDC=$(TILE_LAYOUT_SDC) TILE_GRADE_SETTINGS=$(TILE_GRADE_SETTINGS))
 TILE_CORNERS := SS TT FF

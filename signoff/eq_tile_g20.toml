@@ -28,6 +28,7 @@ load_ff = 3
 [[timing.port]]
 name = "dec_data*"
 output_ns = [0.0, 0.623]
+load_ff = 8
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -21,6 +21,11 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+# a grade that sets a share swaps thresholds before any cell is sized
+if {[info exists vt_swap_share]} {
+  source flow/vt_swap.tcl
+  swap_vt_by_slack $vt_swap_share $route_setup_margin
+}
 repair_timing -setup -setup_margin $route_setup_margin
 set_dont_use [concat $top_dont_use $hold_dont_use]
 repair_timing -hold -hold_margin $hold_margin

@@ -14,6 +14,11 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+# a grade that sets a share swaps thresholds before any cell is sized
+if {[info exists vt_swap_share]} {
+  source flow/vt_swap.tcl
+  swap_vt_by_slack $vt_swap_share $setup_margin
+}
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold buffers are slow cells, so they are kept off SLVT, which setup

@@ -13,6 +13,11 @@ estimate_parasitics -global_routing
 # Repairs move cells, whose nets are then routed again.
 global_route -start_incremental
 repair_design
+# a grade that sets a share swaps thresholds before any cell is sized
+if {[info exists vt_swap_share]} {
+  source flow/vt_swap.tcl
+  swap_vt_by_slack $vt_swap_share $setup_margin
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
