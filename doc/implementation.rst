@@ -796,3 +796,146 @@ behind a clock gate or with another clock than the spare flops' finds no
 spare; and there is no hold repair, so a hold miss would need spare
 buffers wired by hand. Run e03 (``runs/e03_metal_trial.rst``) shows the
 stage on release 1.3's top.
+
+20 GBd speed grade
+------------------
+
+The 20 GBd grade is the same RTL, pins and outline with the core clock at
+800 ps. Its levels are ``eq_tile_g20`` and ``blackthorn_g20``: their own
+constraints (``constraints/*_g20_*.sdc``), sign-off configurations,
+settings (``flow/eq_tile/settings_g20.tcl``,
+``flow/blackthorn/settings_g20.tcl``) and build folders, with the flow
+scripts of the 18 GBd grade. ``make ... GRADE=g20`` builds them.
+
+The tile's port budgets keep the 18 GBd arrivals at its inputs, since those
+are a top register's clock-to-output and a short wire, and keep the tile's
+own share of the period at its outputs (177 ps to the decisions, 327 ps to
+``y`` and the scan tails). The 88 ps that the shorter period takes falls on
+the top's side of those paths, where the top's constraints and flat timing
+judge it. The top's constraints are the 18 GBd ones with the figures that
+are a share of the period scaled (scan ports at half a period, the reset's
+tenth, the crossing bound of one period).
+
+Trial at 800 ps
+~~~~~~~~~~~~~~~
+
+Before either new level was laid out, ``make trial-g20`` timed release
+1.3's routed netlists (run r06) flat at 800 ps with the sign-off's
+parasitics, swapped cells on failing paths to SLVT by slack up to 35% of
+each level's cells (no rerouting, no sizing, clock cells and synchronizers
+kept), and timed them again. Worst setup slack at SS and hold at FF (ps):
+
+=========================== ======== ======== ======== ======== =============================================
+class                       setup    setup    hold FF  hold FF  worst setup path after the swap
+                            before   after    before   after
+=========================== ======== ======== ======== ======== =============================================
+stage ``adc``               -54.6    -52.0    12.7     13.8     ``adc_valid`` to ``adc_tail_n`` of tile 15's copy
+stage ``ffe_a``             -57.6    1.4      25.4     25.4     bank coefficient to ``ffe_a_columns``
+stage ``ffe_b``             -45.6    26.2     23.7     23.8     ``ffe_a_columns`` to ``ffe_b_y``
+stage ``mix``               -58.8    7.8      41.0     41.0     inverse coefficient to ``mix_columns``
+stage ``slice``             -50.9    3.6      36.3     36.3     ``mix_columns`` to ``slice_dec``
+RLS engine                  -36.3    0.8      18.8     18.8     ``lane_sum`` to ``b_operand``
+register file, core side    53.3     53.3     19.0     19.0     ``snap_addr`` to ``snap_word``
+``fec_`` outputs            -34.0    -32.3    22.6     23.6     tile 10's ``slice_dec`` to ``fec_data[20]``
+copies into the tiles       251.9    251.8                      tile reset copy to a bank's clock gate
+whole design                -58.8    -52.0    5.6      1.6
+=========================== ======== ======== ======== ======== =============================================
+
+The tile's SLVT share rose from 6.2% to 16.5% (1,090 cells moved) and the
+top's from 25.3% to 29.5% (1,733), both short of the 35% cap. Every tile
+stage and the engine close on thresholds alone, with 0.8 to 26 ps to spare.
+The two port paths of the top do not, and every cell on them is already
+SLVT:
+
+* ``adc_valid`` is the load enable of every ``adc`` register in all sixteen
+  copies, about 4,000 loads across the die. Release 1.3's tree for it has
+  12 levels and 334 ps of cells (a ``BUFx2`` drives 21 fF at 120 ps slew),
+  where a tree of nine levels of strong buffers would serve. The copies'
+  clock also arrives 49 ps before the late-derated mean that the input
+  budget counts from.
+* The decisions leave the tile through an ``INVx1`` and a ``BUFx3`` into a
+  slow wire (107 to 177 ps slew) and three small top buffers. The launching
+  tile flop is clocked 56 ps after the early-derated mean.
+
+Both are buffering that release 1.3 never needed at 888 ps, which a layout
+repaired at 800 ps redoes. Neither is logic in a stage's per-cycle path.
+
+Decision on the RTL
+~~~~~~~~~~~~~~~~~~~
+
+No stage needs an RTL change. The five stages and the engine close on
+thresholds in the trial, and the two failing paths are port paths whose
+cells and wires the new layouts rebuild. The 18 GBd levels therefore stay
+as release 1.3 built them. Should placed timing show the ``adc`` path
+still short after the measures below, the fallback is in the layout (a
+tree for ``adc_valid`` built by hand, one branch per tile row), and an RTL
+change would be taken only if that fails too, since it would rebuild both
+grades.
+
+Measures
+~~~~~~~~
+
+=============================== =======================================================================
+class of path                   measure
+=============================== =======================================================================
+tile stages, engine             synthesis at 800 ps with every flavor (8,003 cells, 1,162 um2, 10.8%
+                                SLVT against 7,896, 1,147 um2 and 3.8% at 888 ps); then in each repair
+                                step, before any sizing, cells under the setup margin swap to SLVT
+                                by slack (``flow/vt_swap.tcl``), up to 30% of the tile's cells and
+                                32% of the top's, and only then does repair size and buffer
+``adc_`` inputs                 the top synthesized and repaired at 800 ps, which rebuilds the
+                                enable's tree and the sample wires; SLVT hold buffers stay barred
+``fec_`` outputs                the tile's decision outputs are constrained with an 8 fF load for
+                                the top's wire, so the tile drives it with a stronger cell; the top's
+                                buffers are repaired at 800 ps
+copies into the tiles           none: 250 ps or more to spare
+hold                            repaired at SS and FF as in 1.3, margins unchanged (tile 5 ps,
+                                top 10 ps)
+=============================== =======================================================================
+
+The outlines are full, so threshold swaps come before sizing. The tile's
+cell area has a cap: 64.5% utilization of its core at global route, 1.7
+points above release 1.3's 62.8%, which routed with no overflow on M2 to
+M5. A run past it goes back to synthesis (a lower power weight, or less
+area recovery), never to a larger outline. The top's channels have room
+(28% utilization) and no cap.
+
+Spare clusters keep release 1.3's plan, with the reach that 1.3 missed
+held by the floorplan checks: every control register group, the swap
+copies beside the tiles included, lies within 30 um of a cluster at the
+top and within 25 um in the tile. The farthest register still out of reach
+gets a cluster of its group, and the tile's cluster centres stay 10 um
+apart, which spreads the two clusters that lay together at its south edge
+in 1.3 (``slicer_0`` and ``coefficients_1``, 4.5 um apart). On release
+1.3's placements with these settings the top needs 35 clusters and the
+tile 7.
+
+Predictions
+~~~~~~~~~~~
+
+Made before the first layout of either level, against release 1.3 (r06):
+
+======================== ===================== ===================== ===================== =====================
+figure                   tile 1.3              tile 20 GBd           top 1.3               top 20 GBd
+======================== ===================== ===================== ===================== =====================
+setup WNS at SS, flat    +29.2                 +0 to +15             +29.2                 -15 to +10 (``adc``)
+``ffe_a`` / ``ffe_b``    +30.4 / +42.4         +2 to +15 / +20 to 35
+``mix`` / ``slice``      +29.2 / +37.1         +5 to +15 / +3 to +15
+``adc`` / ``fec_``                                                   +33.4 / +54.0         -15 to +10 / -10 to +15
+engine                                                               positive              0 to +15
+hold at FF               +9.7 (top)                                  +9.7                  +5 to +10
+SLVT share               6.2%                  20 to 30%             25.3%                 29 to 34%
+cells                    10,542                10,700 to 11,000      41,303                42,000 to 44,000
+cell area vs 1.3                               +1.5 to +3%                                 +1 to +3%
+utilization              62.8%                 63.7 to 64.5%         28.2%                 28.5 to 29.0%
+wire length (um)         39,426                +1 to +3%             1,001,653             +1 to +2%
+overflow at global route none after repair     none after repair     none                  none
+power (mW)               4.081                 4.55 to 4.70          97.48                 108 to 112
+IR drop                  0.15%                 about 0.17%           2.03%                 2.25 to 2.35%
+======================== ===================== ===================== ===================== =====================
+
+Power follows the clock: the same workload makes the same transitions a
+cycle, so internal and switching power grow by 888.9/800, 11%, and SLVT
+adds leakage (0.01 mW in the tile at 6% SLVT, seven times that at the SS
+corner). Sizing adds a few percent of capacitance. The IR drop follows the
+current.
