@@ -2,7 +2,7 @@
 # the tile's registers. The inputs keep the 18 GBd grade's arrivals, which
 # are a top register's clock-to-output and a short wire, not a share of the
 # period. The outputs keep the tile's own share, the period less the
-# output delay (177 ps to the decisions, 327 ps to y and the scan tails),
+# output delay (327 ps to y and the scan tails; the decisions below),
 # so the 88 ps that the 800 ps period takes from 888 falls on the top's side of
 # each path, where the top's constraints and flat timing judge it.
 
@@ -22,8 +22,11 @@ set_driving_cell -lib_cell $tile_driver -pin Y [all_inputs]
 set_load $tile_load [all_outputs]
 
 # The decisions drive the top's wire to the output buffers, at 800 ps a
-# path with no room for a weak driver: their load counts that wire.
+# path with no room for a weak driver: their load counts that wire, and
+# their slew and budget keep the slicer's flops strong and near the east
+# edge, which leaves the top 57 ps more than the tile's 1.3 share would.
 set_load 8 $decision_outputs
+set_max_transition 60 $decision_outputs
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
@@ -46,7 +49,7 @@ set_input_delay {*}$outside -max 135 $scan_inputs
 set_input_delay {*}$outside -min -20 $scan_inputs
 
 # east: decisions to the output buffers, y to the engine beside the tile
-set_output_delay {*}$outside -max 623 $decision_outputs
+set_output_delay {*}$outside -max 680 $decision_outputs
 set_output_delay {*}$outside -min 0 $decision_outputs
 set_output_delay {*}$outside -max 473 $ffe_outputs
 set_output_delay {*}$outside -min 0 $ffe_outputs

@@ -6,17 +6,19 @@
 # footprint, so a swap costs no area and moves no cell. Clock tree cells,
 # clock gates, synchronizer stages, spares and physical cells keep their
 # flavor, since the skew, the hold closure and the spare set depend on them.
+# Registers and hold buffers keep theirs too: a faster register or hold
+# buffer takes from hold what it gives to setup.
 
 proc vt_swap_candidate {inst} {
   set name [$inst getName]
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} {
     return 0
   }
   if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base flavor]} {
     return 0
   }
-  if {[regexp {^(clkbuf|clkload|clkinv|cts|spare_)} $name] || [string match ICG* $base]} {
+  if {[regexp {^(clkbuf|clkload|clkinv|cts|spare_|hold)} $name] || [string match ICG* $base]} {
     return 0
   }
   if {[regexp {^(FILLER|DECAP|TAP)} $base] || [string match *_sync.stage_* $name]} {
@@ -85,6 +87,9 @@ proc swap_vt_by_slack {share margin {batch 200}} {
       set cell [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
       if {![llength $cell]} continue
       replace_cell [get_cells $name] [lindex $cell 0]
+      if {[[$inst getMaster] getName] ne "${base}_ASAP7_75t_SL"} {
+        error "vt_swap: $name did not take ${base}_ASAP7_75t_SL"
+      }
       incr slvt
       incr changed
     }

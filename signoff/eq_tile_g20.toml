@@ -27,7 +27,7 @@ load_ff = 3
 
 [[timing.port]]
 name = "dec_data*"
-output_ns = [0.0, 0.623]
+output_ns = [0.0, 0.68]
 load_ff = 8
 
 [[inserted]]
