@@ -23,10 +23,9 @@ set_load $tile_load [all_outputs]
 
 # The decisions drive the top's wire to the output buffers, at 800 ps a
 # path with no room for a weak driver: their load counts that wire, and
-# their slew and budget keep the slicer's flops strong and near the east
-# edge, which leaves the top 57 ps more than the tile's 1.3 share would.
+# their budget keeps the slicer's flops strong and near the east edge,
+# which leaves the top 57 ps more than the tile's 1.3 share would.
 set_load 8 $decision_outputs
-set_max_transition 60 $decision_outputs
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
