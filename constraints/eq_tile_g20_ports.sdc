@@ -24,7 +24,7 @@ set_load $tile_load [all_outputs]
 # The decisions drive the top's wire to the output buffers, at 800 ps a
 # path with no room for a weak driver: their load counts that wire, and
 # their budget keeps the slicer's flops strong and near the east edge,
-# which leaves the top 57 ps more than the tile's 1.3 share would.
+# which leaves the top 42 ps more than the tile's 1.3 share would.
 set_load 8 $decision_outputs
 
 source /opt/signoff/sdc.tcl
@@ -48,7 +48,7 @@ set_input_delay {*}$outside -max 135 $scan_inputs
 set_input_delay {*}$outside -min -20 $scan_inputs
 
 # east: decisions to the output buffers, y to the engine beside the tile
-set_output_delay {*}$outside -max 680 $decision_outputs
+set_output_delay {*}$outside -max 665 $decision_outputs
 set_output_delay {*}$outside -min 0 $decision_outputs
 set_output_delay {*}$outside -max 473 $ffe_outputs
 set_output_delay {*}$outside -min 0 $ffe_outputs

@@ -27,7 +27,7 @@ load_ff = 3
 
 [[timing.port]]
 name = "dec_data*"
-output_ns = [0.0, 0.68]
+output_ns = [0.0, 0.665]
 load_ff = 8
 
 [[inserted]]
