@@ -576,3 +576,169 @@ top at detailed routing. Its findings are numbered N1 to N16.
      - low
      - The sign-off's port budgets are judged on the layout with spares.
      - run s05 (``slack``)
+
+20 GBd speed grade review
+-------------------------
+
+The plan of the 20 GBd grade (:doc:`implementation`, 20 GBd speed grade)
+had two reviews. The first, of the plan's first form, gave G1 to G5 and
+changed it before the trial. The second read the plan after the trial,
+before the first layout of either new level, with the new constraints,
+configurations and flow changes. Its findings are numbered V1 onwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At 800 ps every stage starts 46 to 59 ps short and their sum is
+       negative, so moving logic between stages, useful skew and moving
+       copies lift the worst stage by about 5 ps at most.
+     - high
+     - Thresholds and sizing take the delay out of every stage. An RTL
+       change, if one is needed, takes logic out of a stage's per-cycle
+       path and never moves it to a neighbour.
+     - ``make trial-g20`` on run r06 (every stage and the engine close on
+       thresholds alone); per-stage report of each g20 run
+   * - G2
+     - The outlines are fixed and full, and sizing and repair buffers add
+       area.
+     - medium
+     - Threshold swaps first (no area in ASAP7, ``flow/vt_swap.tcl``), a
+       cap of 64.5% on the tile's utilization at global route, and a run
+       past it goes back to synthesis, never to the outline.
+     - utilization and overflow of each g20 tile run in ``runs/``
+   * - G3
+     - An RTL change would change the released 18 GBd layouts, and the
+       need would show only after a placed g20 run.
+     - medium
+     - The RTL decision is taken from the trial, before either new level
+       is laid out: no change. Both grades would otherwise be rebuilt and
+       released together.
+     - the trial's record; the release run's SHA-256 of all four levels
+   * - G4
+     - The throughput at 800 ps is exactly 120.000 Gb/s, on its bound.
+     - medium
+     - Kept: 800 ps is exact at the testbench's 1 ps resolution, the figure
+       has three decimals, and only a lost cycle in the window lowers it.
+     - the workload run of the g20 top's sign-off (``throughput_gbps``)
+   * - G5
+     - Two configurations on one RTL and testbench would double CI.
+     - medium
+     - The RTL checks run once; the g20 levels add the lock check and the
+       early check of the placed g20 tile; the crossing tests run at
+       800 ps in the g20 sign-off.
+     - CI measured alone after the change
+   * - V1
+     - The ``adc_valid`` enable drives about 4,000 loads across the die, a
+       tree that repair builds by load and slew, and the copies' clock
+       arrives 49 ps before the late-derated mean. Re-synthesis and repair
+       at 800 ps may not gain the 52 ps, and the fallback had no trigger.
+     - high
+     - A go/no-go at the top's repair stage (``4_2_repair``): the ``adc``
+       class must close there with the route margin in hand, or the
+       fallback in the layout runs before routing.
+     - top ``4_2_repair`` at 800 ps: setup +1.2 ps with the ``adc`` class the
+       worst, +18.9 at global route and +8.5 routed (run g03); the fallback
+       was not needed
+   * - V2
+     - The 8 fF load alone does not push the tile: its 177 ps decision
+       share already met it, and all 88 ps came off the top's part of the
+       ``fec_`` path.
+     - high
+     - The tile's decisions get 135 ps of the period (665 ps outside):
+       the tile's first layout missed at 120 ps by 5.1 ps, the second
+       closed at 135 ps. The top's part grows from 223 to 265 ps.
+     - runs g02 and g03: the top's ``fec_`` class at +30.5 ps routed
+   * - V3
+     - The swap took registers and hold buffers, and hold at FF fell from
+       5.6 to 1.6 ps on scan-input paths in the trial.
+     - high
+     - Registers, hold buffers, clock cells and ``dont_touch`` cells keep
+       their flavor; the swap stops if a cell does not take its twin.
+     - run g03; the g20 sign-off runs (hold at SS and FF)
+   * - V4
+     - The 35% cap was not enforced during the flow, and a swap that
+       failed on a ``dont_touch`` copy would have counted anyway.
+     - medium
+     - ``dont_touch`` cells are left out and each swap is checked in the
+       database. The share is measured by ``scripts/layout_metrics.tcl``
+       on the final layouts and by the sign-off; the swap counts taps as
+       that script does.
+     - ``check_final`` (``slvt_share``) and ``metrics`` of the g20 build; the
+       sign-off's threshold limit
+   * - V5
+     - The tile's area cap had no stated basis and its predictions reached
+       past it.
+     - medium
+     - The cap is 64.5% at global route after repair, where release 1.3
+       left 5 overflows before repair and none after at 62.8%; the
+       predictions are held to it.
+     - run g02: 63.0% at global route, no overflow after repair
+   * - V6
+     - The top's power recovery (50 ps of slack) can move swapped cells
+       back to LVT, and repair may then size to SLVT past the cap.
+     - medium
+     - Recovery takes only cells with 50 ps in hand, and repair follows
+       it in the same step; the share is judged on the final layout.
+     - run g03: recovery moved 8,246 cells back to LVT at global route, setup
+       +18.9 ps after the repair that follows, SLVT 30.2% routed
+   * - V7
+     - The bench and its planted faults had not run at 0.8 ns, where hclk
+       meets core edges at two phases only.
+     - medium
+     - The g20 top's bench ran at 0.8 ns before layout; the faults run in
+       its sign-off.
+     - a ``design,bench`` run of ``blackthorn_g20`` before layout: every run
+       passes at 0.8 ns, latency 5, throughput 120.000; the faults in run g03
+   * - V8
+     - ``views/g20/blackthorn_*.lib`` did not exist for ``[[rebuilt]]``.
+     - medium
+     - Committed from the g20 build with the hand-off, and the LEF is
+       compared with the 18 GBd grade's ``views/blackthorn.lef``.
+     - ``rebuilt`` in the g20 top's sign-off (run g03)
+   * - V9
+     - No check compares the two levels' budgets before the end.
+     - medium
+     - Flat timing of both levels runs in the g20 checks after routing;
+       the top's stage reports at placement and global route show the
+       port paths earlier.
+     - ``make checks-layout GRADE=g20`` (``flat``, ``balance``), run g03
+   * - V10
+     - The shared scripts changed, so every 18 GBd stage is redone, and
+       that it gives the same layout had only been argued.
+     - low
+     - The 18 GBd levels were rebuilt from the changed scripts in a clean
+       folder and compared byte for byte with run r06.
+     - the 18 GBd levels rebuilt twice from the changed scripts (commits
+       ee2f52c and 4b5190c) in clean folders: 6_final.def and .v of both
+       levels equal run r06's
+   * - V11
+     - The throughput can be 119.99999999999999 in floating point, which
+       passes only by its printed rounding.
+     - low
+     - Kept, as G4. The bench prints three decimals and the sign-off reads
+       the printed figure.
+     - ``bench_throughput_gbps`` of the g20 sign-off runs
+   * - V12
+     - ``runs/signoff.csv`` has no rows of the g20 levels.
+     - low
+     - Recorded with ``--record`` after the g20 sign-off runs.
+     - ``--record`` runs of both g20 levels (run g03)
+   * - V13
+     - ``ci-g20`` adds a tile synthesis and placement under the same
+       ``-j 3``.
+     - low
+     - CI is measured alone after the change.
+     - run ci14
+   * - V14
+     - The register file's core side had only 53 ps at SS in the trial
+       and was missing from the predictions.
+     - low
+     - Watched in the g20 runs' flat timing.
+     - flat timing of run g03

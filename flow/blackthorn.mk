@@ -330,18 +330,21 @@ top-clean:
 # The spare reach check's own test: the top's floorplan check with the
 # 20 GBd grade's limit must fail on the 18 GBd grade's spares stage, where
 # swap control's copy beside tile 11 lies 70.6 um from the nearest cluster,
-# and must fail on nothing but the reach.
+# and must fail on nothing but the reach. It takes only the grade's spare
+# settings, since the others judge the 20 GBd layout.
 TOP_REACH_TEST_DIR ?= build/blackthorn
 TOP_REACH_TEST_VIEWS ?= build/eq_tile/views
 TOP_REACH_TEST_SETTINGS ?= flow/blackthorn/settings_g20.tcl
+TOP_REACH_TEST_SPARES = $(dir $(TOP_REACH_TEST_LOG))spare_reach_settings.tcl
 TOP_REACH_TEST_LOG ?= $(TOP_REACH_TEST_DIR)/logs/spare_reach_test.log
 
 .PHONY: top-spare-reach-test
 
 top-spare-reach-test: $(TOP_REACH_TEST_DIR)/3_3_spares.odb
 	@mkdir -p $(dir $(TOP_REACH_TEST_LOG))
+	@grep '^set spare_' $(TOP_REACH_TEST_SETTINGS) > $(TOP_REACH_TEST_SPARES)
 	@if TOP_BUILD=$(TOP_REACH_TEST_DIR) TOP_THREADS=$(TOOL_THREADS) TILE_LEF=$(TOP_REACH_TEST_VIEWS)/eq_tile.lef \
-	     TILE_LIB=$(TOP_REACH_TEST_VIEWS)/eq_tile_SS.lib TOP_HOOKS=$(LAYOUT_HOOKS) TOP_GRADE_SETTINGS=$(TOP_REACH_TEST_SETTINGS) \
+	     TILE_LIB=$(TOP_REACH_TEST_VIEWS)/eq_tile_SS.lib TOP_HOOKS=$(LAYOUT_HOOKS) TOP_GRADE_SETTINGS=$(TOP_REACH_TEST_SPARES) \
 	     TOP_STAGE=3_3_spares $(LAYOUT) scripts/check_top_floorplan.tcl > $(TOP_REACH_TEST_LOG) 2>&1; then \
 	  echo "SPARE-REACH-TEST FAIL: the top's floorplan check passed $(TOP_REACH_TEST_DIR)/3_3_spares"; exit 1; \
 	fi

@@ -288,17 +288,20 @@ tile-clean:
 # The spare reach check's own test: the tile's floorplan check with the
 # 20 GBd grade's limit must fail on the 18 GBd grade's placed tile, whose
 # farthest coefficient register lies 25.6 um from the nearest cluster, and
-# must fail on nothing but the reach.
+# must fail on nothing but the reach. It takes only the grade's spare
+# settings, since the others judge the 20 GBd netlist.
 TILE_REACH_TEST_DIR ?= build/eq_tile
 TILE_REACH_TEST_SETTINGS ?= flow/eq_tile/settings_g20.tcl
+TILE_REACH_TEST_SPARES = $(dir $(TILE_REACH_TEST_LOG))spare_reach_settings.tcl
 TILE_REACH_TEST_LOG ?= $(TILE_REACH_TEST_DIR)/logs/spare_reach_test.log
 
 .PHONY: tile-spare-reach-test
 
 tile-spare-reach-test: $(TILE_REACH_TEST_DIR)/3_place.odb
 	@mkdir -p $(dir $(TILE_REACH_TEST_LOG))
+	@grep '^set spare_' $(TILE_REACH_TEST_SETTINGS) > $(TILE_REACH_TEST_SPARES)
 	@if TILE_BUILD=$(TILE_REACH_TEST_DIR) TILE_THREADS=$(TOOL_THREADS) TILE_HOOKS=$(LAYOUT_HOOKS) \
-	     TILE_GRADE_SETTINGS=$(TILE_REACH_TEST_SETTINGS) TILE_STAGE=3_place $(LAYOUT) scripts/check_floorplan.tcl \
+	     TILE_GRADE_SETTINGS=$(TILE_REACH_TEST_SPARES) TILE_STAGE=3_place $(LAYOUT) scripts/check_floorplan.tcl \
 	     > $(TILE_REACH_TEST_LOG) 2>&1; then \
 	  echo "SPARE-REACH-TEST FAIL: the tile's floorplan check passed $(TILE_REACH_TEST_DIR)/3_place"; exit 1; \
 	fi

@@ -35,8 +35,10 @@ CHECK_TOP_DB = $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb
         check-replication-rebuild
 
 # The RTL checks (four-state reset, formal) serve both grades; the layout
-# checks run on the grade that GRADE names.
-checks: scancheck-tile scancheck-top xcheck xcheck-fault formal flat balance metrics replication
+# checks run on the grade that GRADE names. The spare reach tests run the
+# 20 GBd limits on the 18 GBd layouts and must see the check fail.
+checks: scancheck-tile scancheck-top xcheck xcheck-fault formal flat balance metrics replication \
+  tile-spare-reach-test top-spare-reach-test
 checks-layout: scancheck-tile scancheck-top flat balance metrics replication
 
 # netlist and estimated parasitics of the top's latest stage
