@@ -676,10 +676,12 @@ configurations and flow changes. Its findings are numbered V1 onwards.
      - The tile's area cap had no stated basis and its predictions reached
        past it.
      - medium
-     - The cap is 64.5% at global route after repair, where release 1.3
-       left 5 overflows before repair and none after at 62.8%; the
-       predictions are held to it.
-     - run g02: 63.0% at global route, no overflow after repair
+     - The cap is 64.5% at global route after repair, where release
+       1.3's tile at 62.8% left two gcell edges one track over their
+       adjusted capacity, with free tracks, and routed without a
+       violation; the predictions are held to it.
+     - run g02: 63.0% at global route, four such edges, no routing
+       violation
    * - V6
      - The top's power recovery (50 ps of slack) can move swapped cells
        back to LVT, and repair may then size to SLVT past the cap.

@@ -895,8 +895,8 @@ hold                            repaired at SS and FF as in 1.3, margins unchang
 
 The outlines are full, so threshold swaps come before sizing. The tile's
 cell area has a cap: 64.5% utilization of its core at global route, 1.7
-points above release 1.3's 62.8%, which routed with no overflow on M2 to
-M5. A run past it goes back to synthesis (a lower power weight, or less
+points above release 1.3's 62.8%, which routed without a violation on M2
+to M5. A run past it goes back to synthesis (a lower power weight, or less
 area recovery), never to a larger outline. The top's channels have room
 (28% utilization) and no cap.
 
@@ -939,3 +939,72 @@ cycle, so internal and switching power grow by 888.9/800, 11%, and SLVT
 adds leakage (0.01 mW in the tile at 6% SLVT, seven times that at the SS
 corner). Sizing adds a few percent of capacitance. The IR drop follows the
 current.
+
+Closure
+~~~~~~~
+
+The plan closed in one attempt at each level, with one change of a
+constraint between the tile's two layouts (runs g02 and g03). The tile's
+first layout missed by 5.1 ps on its decision outputs at 120 ps of the
+period, because the decision flops launch about 20 ps after the mean
+arrival that the budget counts from. The budget became 135 ps (665 ps
+outside), which still leaves the top 42 ps more than the tile's share at
+888 ps would, and the tile closed at +6.7 ps in the flow. The top was
+judged at its repair stage: +1.2 ps with the ``adc`` paths worst and the
+tree built, +18.9 ps at global route, so it was routed. The fallback for
+``adc_valid`` was not needed. No RTL changed, and the 18 GBd levels stay
+as release 1.3 built them.
+
+From sign-off and the own checks (run g03; the release run r07 rebuilt the
+same layouts), against release 1.3 (runs s05 and r06):
+
+=============================== ============== ============== ============== ==============
+figure                          tile 1.3       tile 20 GBd    top 1.3        top 20 GBd
+=============================== ============== ============== ============== ==============
+setup WNS at SS, sign-off (ps)  +29.8          +20.1          +31.7          +3.6
+setup TNS at SS (ps)            0              0              0              0
+flat ``adc`` / ``ffe_a`` (ps)   -              -              +33.4 / +30.4  +3.2 / +34.4
+flat ``ffe_b`` / ``mix`` (ps)   -              -              +42.4 / +29.2  +32.1 / +25.7
+flat ``slice`` / ``fec_`` (ps)  -              -              +37.1 / +54.0  +32.5 / +26.6
+hold at FF, sign-off (ps)       +5.6           +3.7           +9.7           +9.3
+hold at FF, flat (ps)           -              -              +5.6           +8.3
+SLVT share                      6.2%           19.0%          25.3%          30.2%
+cells placed                    10,542         10,547         41,303         43,082
+cell area (um2)                 1,447.5        1,452.9        7,695.2        8,068.2
+utilization                     62.8%          63.0%          28.2%          29.5%
+wire length (um)                39,426         39,998         1,001,653      997,521
+edges over adjusted capacity    2              4              5              11
+power, workload (mW)            4.081          4.798          97.48          115.76
+internal                        2.185          2.611          17.11          21.91
+switching                       1.885          2.161          14.92          16.84
+leakage                         0.011          0.026          0.151          0.233
+clock tree                      0.345          0.422          5.14           6.19
+sixteen tiles                   -              -              65.30          76.77
+IR drop                         0.146%         0.133%         2.03%          2.33%
+=============================== ============== ============== ============== ==============
+
+The top's figures of power by group are its own cells; its total counts
+the sixteen tiles too. The edges over capacity are those that global
+routing leaves over its adjusted capacity after repair, each by one track
+and each with free tracks on its layer, so no net detours; detailed
+routing ended with no violation at either level. The utilization of the
+top is of its rows outside the tiles.
+
+The stage balance from flat timing at SS is 31.2 ps (``adc`` +3.2 to
+``ffe_a`` +34.4), against 13.2 ps at 888 ps. The ``adc`` stage is now the
+tightest: its worst path is a sample bit from ``adc_data`` into tile 4's
+copy of ``adc_head_n``, 450 um from the west pins, where at 888 ps it was
+the load enable. The replication check finds the same 3,216 copies as the
+18 GBd grade, in the own rebuild and in ``runs/replication_g20.tsv``.
+
+Power came out above the prediction (4.798 mW against 4.55 to 4.70 for a
+tile, 115.76 against 108 to 112 for the top). The clock ratio gives 11%,
+and the rest comes from what the shorter period buys: internal power of
+the tile rose 19% and that of its tree 22%, with three times the SLVT
+cells and the larger cells that synthesis chose at 800 ps, and leakage
+rose 2.5 times. The top's own cells drew 38.99 mW against 32.18. The IR
+drop followed the current, inside its predicted range.
+
+The tile's 6_final layout is in ``doc/tile_g20_spares.png`` with its seven
+spare clusters outlined, none overlapping; the top's in
+``doc/layout_g20.png`` and ``doc/layout_g20_spares.png`` (35 clusters).

@@ -28,5 +28,6 @@ a2 gives the tile 135 ps and leaves the top 265 ps, 42 ps more than the
 tile's share at 888 ps would. The flow's hold miss of a2 is on the scan
 enable into a bank flop's ``SE``, timed only in the layout's constraints
 with ``scan_en`` free; both sign-off modes hold ``scan_en`` constant.
-Utilization stays under the cap of 64.5%, and global routing ends without
-overflow after repair. a2 is the tile of commit 1d5ec31 onwards.
+Utilization stays under the cap of 64.5%. Global routing leaves four gcell
+edges over their adjusted capacity by one track each, all with free tracks
+(release 1.3: two), and detailed routing ends without a violation. a2 is the tile of commit 1d5ec31 onwards.
