@@ -199,6 +199,7 @@ $(TOP_STAMPS)/report_%.done: $(TOP_STAMPS)/report.stamp
 # finds the LEF files of a technology relative to the DEF, so the run-time
 # copy of the platform's technology names them by their full paths.
 $(TOP_DIR)/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(dir $@)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_KIT_LEFS) $(abspath $(TOP_TILE_LEF)),<lef-files>$(lef)</lef-files>)|' $< > $@
 
 $(TOP_DIR)/6_final.gds: $(TOP_STAMPS)/gds.stamp $(TOP_DIR)/klayout.lyt

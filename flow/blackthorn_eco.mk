@@ -125,6 +125,7 @@ $(ECO_STAMPS)/report_%.done: $(ECO_STAMPS)/report.stamp
 
 # GDS as the release's, from the ECO's final DEF
 $(ECO_BUILD)/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(dir $@)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_KIT_LEFS) $(abspath $(TOP_TILE_LEF)),<lef-files>$(lef)</lef-files>)|' $< > $@
 
 $(ECO_STAMPS)/gds.stamp: eco-stamps $(ECO_BUILD)/6_final.odb

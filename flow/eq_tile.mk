@@ -174,6 +174,7 @@ $(TILE_STAMPS)/report_%.done: $(TILE_STAMPS)/report.stamp
 # files of a technology relative to the DEF, so the run-time copy of the
 # platform's technology names them by their full paths.
 $(TILE_DIR)/klayout.lyt: $(TILE_PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(dir $@)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TILE_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
 $(TILE_DIR)/6_final.gds: $(TILE_STAMPS)/gds.stamp $(TILE_DIR)/klayout.lyt
