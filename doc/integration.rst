@@ -576,3 +576,71 @@ cells placed, top                   39,796         41,303
 
 ``make handoff`` writes 1.3's views to ``build/handoff``. Release 1.3 is
 not signed off: release 1.2's power goals stay open (README, Open items).
+
+Release 1.4: the 20 GBd grade
+-----------------------------
+
+Release 1.4 adds a second speed grade of the block for 20 GBd optics. The
+same RTL, function, pins and outline run with the core clock at 1.25 GHz
+(800 ps), so a lane carries 120 Gb/s. A chip takes either grade in the
+same place of its floorplan:
+
+=================================== ========================== ==========================
+item                                18 GBd (``blackthorn``)    20 GBd (``blackthorn_g20``)
+=================================== ========================== ==========================
+``core_clk``                        888 ps                     800 ps
+``hclk``                            2.0 ns                     2.0 ns
+throughput, latency                 108.108 Gb/s, 5 cycles     120.000 Gb/s, 5 cycles
+abstract                            ``views/blackthorn.lef``   the same file, byte for byte
+timing models                       ``views/blackthorn_*.lib`` ``views/g20/blackthorn_*.lib``
+hand-off folder                     ``build/handoff``          ``build/handoff_g20``
+constraints                         ``blackthorn_func.sdc``,   ``blackthorn_g20_func.sdc``,
+                                    ``blackthorn_shift.sdc``   ``blackthorn_g20_shift.sdc``
+port budgets                        adc 320 ps in, fec 400 ps  the same
+                                    out, AHB 1.0 ns
+workload power, tiles included      97.48 mW                   115.76 mW
+static IR drop, bumps on M9         2.03%                      2.33%
+=================================== ========================== ==========================
+
+The 18 GBd grade is release 1.3's layout, rebuilt byte for byte. The
+20 GBd grade is a layout of its own (run g03): the tiles and the top were
+synthesized and placed again at 800 ps, with more SLVT cells (tile 19.0%,
+top 30.2%) and 35 spare clusters at the top and seven in each tile. The
+spare cells follow the same names and rules as in release 1.3.
+
+``make handoff GRADE=g20`` writes the 20 GBd views: the merged GDS, the
+abstract, the timing models at SS, TT and FF, the netlist with the tile's,
+SPEF of both levels at each corner and the constraints of both modes. The
+shift mode is the 18 GBd grade's, at 100 MHz.
+
+The chip's clock and the block's arrivals change with the grade. The mean
+register clock arrivals, from which the port budgets count
+(``blackthorn_*_arrival.txt``), are ``core_clk`` 355.7 ps at SS, 276.5 ps
+at TT and 231.9 ps at FF (18 GBd: 374.4, 290.9, 243.6), and ``hclk``
+123.2 ps at SS (18 GBd: 104.3). The 20 GBd timing models, against the
+port budgets at 800 ps and without derates (``make top-views-timing
+GRADE=g20``):
+
+============ ============== ============== ============== ==============
+group        setup SS (ps)  hold SS (ps)   setup FF (ps)  hold FF (ps)
+============ ============== ============== ============== ==============
+adc_data     57.4           59.4           179.7          32.9
+adc_valid    44.9           75.8           166.9          53.6
+ahb inputs   433.4          20.3           707.3          7.2
+hresetn      380.7          64.5           426.4          28.2
+fec_data     26.6           84.2           150.2          41.5
+fec_valid    94.7           183.7          201.2          111.5
+ahb outputs  231.6          64.5           426.4          29.9
+============ ============== ============== ============== ==============
+
+The models have less setup margin at the ports than the 18 GBd ones
+(``fec_data`` 26.6 ps against 55.7 at SS), and sign-off with derates
+leaves the top +3.6 ps, on the ``adc`` paths. A chip that times the
+20 GBd grade must hold the port budgets exactly: there is no margin to
+trade between the chip and the block. As before, ``core_rst_n`` reads a
+negative hold in the models (-1.5 ps at SS, -2.5 ps at FF), since they
+cannot carry the reset synchronizer's cut hold check.
+
+The supply bumps are those of release 1.3. The static drop rises from
+2.03% to 2.33% with the current, inside the top's 2.5%, and the tile's own
+drop is 0.13%.

@@ -402,3 +402,43 @@ since the RTL has no new enable.
 it out to units (:doc:`implementation`, Release 1.2). It fails on a unit
 file that leaves a register without a unit, as it did on a file without
 the RLS engine's line (run w01).
+
+Release 1.4: the 20 GBd grade
+-----------------------------
+
+The 20 GBd grade has the same RTL and testbenches, so the model, the
+four-state reset check, the formal checks and CI's function checks serve
+both grades. The sign-off of each 20 GBd level runs its bench, mutants,
+coverage and planted faults again with the core clock at 800 ps: sign-off
+adds ``+period_ns=0.8`` from the grade's design file to every run. At the
+top, ``hclk`` stays at 2.0 ns, so a fabric cycle is 2.5 core cycles and
+the crossing tests (commit, snapshot, resets at each phase of
+``+hphase``) meet the handshakes at other phases than at 888 ps. Before
+any layout of the new levels a ``design,bench`` run of ``blackthorn_g20``
+passed at 800 ps (16 of 16 items, its 12 runs among them) with latency 5,
+80 aligned swaps and a
+throughput of 120.000 Gb/s. In run g03 both levels' mutants, coverage and
+faults passed at 800 ps (tile 1 of 1, top 4 of 4).
+
+The throughput of the 20 GBd grade is exactly on its bound (96 bits in
+0.8 ns), so the figure fails on a single lost cycle in the measured
+window. The bench prints it with three decimals, which is the figure the
+sign-off reads.
+
+The layout checks run for each grade (``make checks-layout GRADE=g20``):
+scan shift and capture of every chain, flat timing at SS and FF, stage
+balance, replication against ``runs/replication_g20.tsv`` and the layout
+metrics. The spare reach of the 20 GBd grade is held by both floorplan
+checks; ``make tile-spare-reach-test top-spare-reach-test`` runs each
+check with the 20 GBd bound on release 1.3's layouts, where the reach was
+missed, and passes only when the check fails on the reach and on nothing
+else (run g03 and the own checks of r07).
+
+Weaknesses of the 20 GBd grade's verification:
+
+* The crossing tests run at the phases that the bench's ``+hphase``
+  entries give. With a clock ratio of 2.5 the relative phases repeat every
+  4 ns, and the entries were chosen at 888 ps; no run was added for 800 ps.
+* The 20 GBd levels' gate-level checks (scan, flat timing) ran on the
+  build of run g03 and again in the release run; no ECO flow was tried on
+  this grade.

@@ -594,3 +594,36 @@ run that decided something has a record beside this table.
      - 0
      - 7,695
      - :doc:`r06_release_1_3`
+   * - g01
+     - 29538e4
+     - both
+     - release 1.3's routed netlists timed flat at 800 ps before and after a threshold swap to 35% SLVT: every tile stage and the engine close, the ``adc_`` and ``fec_`` port paths do not (-52.0, -32.3)
+     - -52.0
+     - -14,958
+     - +1.6 (FF)
+     - -
+     - -
+     - -
+     - :doc:`g01_trial_800ps`
+   * - g02
+     - 1d5ec31
+     - eq_tile_g20
+     - the 20 GBd tile routed, two decision budgets: 120 ps missed by 5.1 ps, 135 ps closed
+     - +6.7
+     - 0
+     - +13.6 (SS)
+     - 4 edges, free tracks
+     - 0
+     - 1,452.9
+     - :doc:`g02_tile_g20`
+   * - g03
+     - ff39fd0
+     - both (20 GBd)
+     - the 20 GBd top routed at 800 ps; sign-off of both g20 levels (tile SIGNOFF PASS with ``--record``, top every check but ``levels``); own checks pass
+     - +3.6
+     - 0
+     - +9.3 (FF)
+     - 11 edges, free tracks
+     - 0
+     - 8,068.2
+     - :doc:`g03_top_g20`
