@@ -611,7 +611,7 @@ run that decided something has a record beside this table.
      - the 20 GBd tile routed, two decision budgets: 120 ps missed by 5.1 ps, 135 ps closed
      - +6.7
      - 0
-     - +13.6 (SS)
+     - +3.7 (FF, sign-off; -1.4 in the flow on ``scan_en``)
      - 4 edges, free tracks
      - 0
      - 1,452.9
