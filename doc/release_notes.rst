@@ -1,6 +1,51 @@
 Blackthorn-SVR release notes
 ============================
 
+Release 1.4 (20 GBd grade signed off)
+-------------------------------------
+
+Release 1.4, at commit 4999c4a, adds a 20 GBd speed grade: the levels
+``eq_tile_g20`` and ``blackthorn_g20``, release 1.3's RTL, pins and
+outline with the core clock at 800 ps, 120 Gb/s a lane. The 18 GBd
+levels are release 1.3's layouts, rebuilt byte for byte, since the trial
+at 800 ps called for no RTL change (run g01). ``make signoff`` from a clean checkout of 4999c4a ended
+SIGNOFF PASS at both 20 GBd levels, and so did ``signoff run --release`` on
+both; the 18 GBd levels ended SIGNOFF OPEN on release 1.2's power goals
+alone, as in release 1.3, and every own check passed (run r07,
+``runs/r07_release_1_4.rst``). The 20 GBd grade is signed off; release
+1.1 remains the last signed-off release of the 18 GBd grade.
+
+* One flow for both grades: ``GRADE=g20`` selects the 20 GBd grade's
+  constraints, settings, sign-off configurations and build folders.
+* In each repair step the 20 GBd flow swaps cells on failing paths to SLVT
+  before it sizes any (``flow/vt_swap.tcl``).
+* In the 20 GBd grade every control register group lies within 30 um
+  (top) and 25 um (tile) of a spare cluster, which the floorplan checks
+  hold; the tile's clusters no longer overlap.
+* The 20 GBd top's abstract is ``views/blackthorn.lef``, the same file as
+  the 18 GBd grade's; its timing models are in ``views/g20``.
+
+================================== ============================= =============== ===============
+item                               specification                 20 GBd          18 GBd (1.3)
+================================== ============================= =============== ===============
+core clock                         -                             800 ps          888 ps
+power, sustained workload          -                             115.76 mW       97.48 mW
+tile power                         -                             4.798 mW        4.0813 mW
+throughput                         at least 120 / 108 Gb/s       120.000 Gb/s    108.11 Gb/s
+latency                            at most 14 cycles             5 cycles        5 cycles
+top setup at SS / hold at FF       at least 0                    +3.6 / +9.3     +31.7 / +9.7
+tile setup at SS / hold at FF      at least 0                    +20.1 / +3.7    +29.8 / +5.6
+stage balance                      within 120 ps                 31.2 ps         13.2 ps
+static IR drop                     top 2.5%                      2.33%           2.03%
+SLVT share, top / tile             at most 35%                   30.2 / 19.0%    25.3 / 6.2%
+cells placed, top / tile           -                             43,082 / 10,547 41,303 / 10,542
+spare clusters, top / tile         -                             35 / 7          30 / 6
+================================== ============================= =============== ===============
+
+For the chip the pins, the outline and the abstract are the same in both
+grades; the clock, the mean register clock arrivals, the timing models,
+power and IR differ (:doc:`integration`, Release 1.4).
+
 Release 1.3 (not signed off)
 ----------------------------
 

@@ -627,3 +627,14 @@ run that decided something has a record beside this table.
      - 0
      - 8,068.2
      - :doc:`g03_top_g20`
+   * - r07
+     - 4999c4a
+     - all four
+     - release 1.4 from a clean checkout: ``make -j4 signoff`` (95.7 minutes) SIGNOFF PASS at both 20 GBd levels, SIGNOFF OPEN at both 18 GBd levels on release 1.2's power goals only, every own check passing, layouts equal to r06's and g03's; ``--release`` SIGNOFF PASS on both 20 GBd levels
+     - +3.6 (20 GBd), +31.7 (18 GBd)
+     - 0
+     - +9.3 (FF)
+     - 11 edges, free tracks
+     - 0
+     - 8,068.2
+     - :doc:`r07_release_1_4`
