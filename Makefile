@@ -71,12 +71,12 @@ ci-early: tile-early top-synth
 	signoff run signoff/blackthorn.toml --early build/blackthorn/1_synth.v --out build/signoff/ci_blackthorn_early
 
 # The 20 GBd grade shares the RTL and the testbench, so the function checks
-# above serve it too. Its levels add the lock check and the early check of
-# the placed tile.
+# above serve it too. Its levels add the early check, with the lock check in
+# it, of the placed tile and of the synthesized top. A run of the lock check
+# alone judges nothing where the locked files are absent, and fails.
 ci-g20:
-	signoff run signoff/eq_tile_g20.toml --only lock --out build/signoff/ci_eq_tile_g20_lock
-	signoff run signoff/blackthorn_g20.toml --only lock --out build/signoff/ci_blackthorn_g20_lock
-	$(MAKE) --no-print-directory tile-early GRADE=g20
+	$(MAKE) --no-print-directory tile-early top-synth GRADE=g20
+	signoff run signoff/blackthorn_g20.toml --early build/blackthorn_g20/1_synth.v --out build/signoff/ci_blackthorn_g20_early
 
 # The top from synthesis to its pins against the placed tile's abstract, in
 # a folder of its own, and its floorplan check.
