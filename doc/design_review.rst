@@ -630,10 +630,10 @@ configurations and flow changes. Its findings are numbered V1 onwards.
    * - G5
      - Two configurations on one RTL and testbench would double CI.
      - medium
-     - The RTL checks run once; the g20 levels add the lock check and the
-       early check of the placed g20 tile; the crossing tests run at
-       800 ps in the g20 sign-off.
-     - CI measured alone after the change
+     - The RTL checks run once; the g20 levels add the early check, with
+       its lock check, of the placed g20 tile and the synthesized g20
+       top; the crossing tests run at 800 ps in the g20 sign-off.
+     - CI measured alone after the change (run ci14)
    * - V1
      - The ``adc_valid`` enable drives about 4,000 loads across the die, a
        tree that repair builds by load and slew, and the copies' clock

@@ -42,6 +42,10 @@ cells placed, top / tile           -                             43,082 / 10,547
 spare clusters, top / tile         -                             35 / 7          30 / 6
 ================================== ============================= =============== ===============
 
+CI's 20 GBd target at 4999c4a fails in a clean clone, since it runs the
+lock check alone there; d76f8f7 corrects the target and changes no build
+(README, Open items).
+
 For the chip the pins, the outline and the abstract are the same in both
 grades; the clock, the mean register clock arrivals, the timing models,
 power and IR differ (:doc:`integration`, Release 1.4).

@@ -638,3 +638,14 @@ run that decided something has a record beside this table.
      - 0
      - 8,068.2
      - :doc:`r07_release_1_4`
+   * - ci14
+     - d76f8f7
+     - all four
+     - CI on a clean clone alone on the machine, with the 20 GBd early checks: 16.4 minutes, exit 0 (a first attempt at 53e5b6b failed on lock-only runs)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci14_clean_clone`
