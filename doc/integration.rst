@@ -113,10 +113,12 @@ Clocks
 ------
 
 ``core_clk`` (888 ps, 1.125 GHz) runs the data path, the shadow copies and
-the RLS engine, and ``hclk`` (2000 ps, 500 MHz) runs the AHB-Lite register
-file. The two are asynchronous. Their crossings are handshakes through
-two-flop synchronizers, and the constraints give them no fixed phase. In
-scan shift both run at 100 MHz.
+the RLS engine, and ``hclk`` (2000 ps, 500 MHz at most) runs the AHB-Lite
+register file. The two are asynchronous. Their crossings are handshakes
+through two-flop synchronizers, and the constraints give them no fixed
+phase. In scan shift both run at 100 MHz. Either clock may stop while its
+reset is high. A transfer or handshake in flight completes when the clock
+runs again.
 
 Each clock enters on one pin and the block carries its own tree. The
 insertion delays below are from the clock pin. In p03 the pin was driven
@@ -201,8 +203,8 @@ needs the core with ERROR until the core has left reset.
 reset          minimum length        first use after release
 ============== ===================== =================================================
 ``core_rst_n`` 8 ``core_clk`` cycles Released between edges n - 1 and n, the core
-                                     acts from edge n + 2 and the tiles from n + 3.
-                                     The first word on the pins is captured on
+               and 3 ``hclk``        acts from edge n + 2 and the tiles from n + 3.
+               cycles                The first word on the pins is captured on
                                      edge n + 2. STATUS.CORE_IN_RESET reads 0 at most
                                      four ``hclk`` cycles after the release, and
                                      accesses that need the core are taken from then.

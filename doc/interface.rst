@@ -17,7 +17,7 @@ port                dir   width   edge  function
 ``adc_valid``       in    1       west  ``adc_data`` holds a valid word
 ``fec_data``        out   96      east  decisions, see packing below
 ``fec_valid``       out   1       east  ``fec_data`` holds a new word of decisions
-``hclk``            in    1       south fabric clock, 500 MHz
+``hclk``            in    1       south fabric clock, 500 MHz at most
 ``hresetn``         in    1       south fabric reset, asserted low, synchronous to hclk
 ``ahb_hsel``        in    1       south slave select
 ``ahb_haddr``       in    12      south byte address
@@ -65,7 +65,11 @@ larger size gets an ERROR. A byte or halfword write changes only its own
 byte lanes of the addressed register, and the rules below apply to the
 register's value after the merge. Reads of unmapped addresses return 0 and
 writes to them are ignored, both with OKAY. Fabric registers read without
-wait states. An ERROR takes two cycles, as AHB-Lite requires.
+wait states. Only snapshot reads, SWAP_PERIOD writes (one wait state) and
+accesses that wait for a pending commit insert wait states. Every other
+access completes without one. An ERROR takes two cycles, as AHB-Lite
+requires. The register file is little-endian: the byte at address ``a`` is
+``ahb_hwdata[8*(a mod 4) +: 8]``.
 
 While ``hresetn`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY
 and no transfer is taken. The first transfer after ``hresetn`` rises is
@@ -174,7 +178,8 @@ any shadow write during a swap window        deferred to the first edge after th
                                              three edges); a deferred commit and engine write that
                                              meet resolve as above
 snapshot read                                waits for the snapshot acknowledge, then OKAY with the
-                                             word as the core held it at the snapshot edge
+                                             word as the core held it at the snapshot edge, which
+                                             lies within the read's data phase
 access needing the core during core reset    ERROR, no change to staging; includes an access that
                                              was already waiting when the reset was seen; the
                                              pending commit stands
@@ -197,6 +202,23 @@ core reset while CLIPPED is set              CLIPPED is 0 while the core is in r
                                              snapshot after the reset reads 0
 discarded engine write or skipped update     doesn't set CLIPPED
 ============================================ =======================================================
+
+The waits are bounded. Counted through the handshakes with ``core_clk`` at
+1.125 GHz and ``hclk`` at 500 MHz, with no core reset and every
+synchronizer resolving at once:
+
+======================================= ==================================
+access                                  wait states at most
+======================================= ==================================
+snapshot read after a snapshot read     7
+any other snapshot read                 5
+staging write behind COMMIT             5, a swap window included
+COMMIT behind a pending commit          9
+======================================= ==================================
+
+STATUS.COMMIT_PENDING reads 0 within 8 ``hclk`` cycles after COMMIT
+completes. A synchronizer that resolves one cycle late adds at most one
+``hclk`` cycle to its crossing. The 20 GBd grade has the same figures.
 
 CLIPPED (release 1.1) is a sticky flag. It is set when ``sat12`` changes at
 least one ``m[t][c]`` of a landed engine write, and stays set until a

@@ -215,7 +215,10 @@ Handshake
    edge at which the request is seen, ``commit_ack`` is low, the core is out
    of reset and no swap window defers shadow writes, the core copies the
    selected groups from the staging registers into the shadow and the core
-   configuration, and sets ``commit_ack``.
+   configuration, and sets ``commit_ack``. The core takes the commit on the
+   third core edge after the ``hclk`` edge that ends COMMIT's data phase, or
+   on the fourth when the synchronizer resolves late, unless a swap window
+   defers it.
 #. The fabric sees the acknowledge through a synchronizer and clears the
    request. The staging set may change from this point.
 #. The core sees the request low and clears the acknowledge. The fabric sees
@@ -269,8 +272,9 @@ At the capture edge ``C0`` the engine stores the three ``ffe_y`` values of
 tile 13 and clears the request. That is the word captured at the ``adc``
 stage on edge ``C0 - 3``. On edge ``C0 + 2`` it stores the same word's
 decisions from that tile. While the engine is disabled, slot requests are
-dropped. The top keeps the valid bit of every stage in its own valid delay
-line, so it knows whether the word in ``ffe_b`` is valid.
+dropped. A commit that enables the engine on a wrap edge sets no slot
+request on that edge. The top keeps the valid bit of every stage in its own
+valid delay line, so it knows whether the word in ``ffe_b`` is valid.
 
 Update
 ~~~~~~
@@ -301,7 +305,7 @@ not grow while the light is lost.
    column ``k[0..2]`` at 0. Cells run for ``j = 2``, then 1, then 0. Each
    cell first compensates the CORDIC gain of its own 14 micro-rotations on
    every value it will rotate, with ``KINV = 39797 = round(2**16 /
-   1.6467602581)``::
+   1.6467602540)``, where 1.6467602540 is the gain of 14 micro-rotations::
 
        u = sat16(rne(u * KINV, 16))   for u in g0, a[j], k[i], Sf[i][j], i >= j
 
@@ -420,7 +424,8 @@ Commits and the engine
   the committed inverse is in use: after the commit's shadow write, let
   ``E`` be the first swap edge strictly after the write. Captures are held until edge ``E + 3``,
   when the first word computed with the new set is in ``ffe_b``; that edge
-  may capture. With swaps stopped the hold stays.
+  may capture. With swaps stopped the hold stays. ENGINE_STATUS[1] is set
+  on the commit's edge and cleared on edge ``E + 3``.
 * A commit that does not select the inverse leaves the engine alone, but if
   its shadow write lands on the same edge as an engine write, the engine's
   write and its update are discarded.
@@ -431,9 +436,9 @@ Commits and the engine
 * An inverse commit on the edge of a skip (``C0 + 1``) wins, and the skip
   is not counted. A disabled engine finishes the update in progress.
   ``RLS_FLOOR`` is sampled on ``C0 + 1`` and ``TARGET`` on ``C0 + 2``.
-* After a write lands, or after a skip, the engine may capture again from
-  the next edge. A skip is decided and counted on ``C0 + 1``. A new slot
-  request on the edge of a capture stands after it. An inverse commit on a
+* After a write lands or is discarded, or after a skip, the engine may
+  capture again from the next edge. A skip is decided and counted on
+  ``C0 + 1``. A new slot request on the edge of a capture stands after it. An inverse commit on a
   capture edge cancels that capture, and the slot request stands.
 * Core reset sets ``w`` to the identity (16384 on the diagonal), ``S`` to the
   reset value of ``RLS_INIT`` times the identity and clears both counts.
@@ -441,12 +446,12 @@ Commits and the engine
 Clocks
 ------
 
-============ =========== ===================================================
-clock        frequency   use
-============ =========== ===================================================
-``core_clk`` 1.125 GHz   data path, shadow, swap, RLS engine
-``hclk``     500 MHz     AHB-Lite register file, asynchronous to core_clk
-============ =========== ===================================================
+============ ================ ===================================================
+clock        frequency        use
+============ ================ ===================================================
+``core_clk`` 1.125 GHz        data path, shadow, swap, RLS engine
+``hclk``     500 MHz at most  AHB-Lite register file, asynchronous to core_clk
+============ ================ ===================================================
 
 The core clock is constrained at 0.888 ns. That is 0.9 ps tighter than
 1.125 GHz, has an exact half period at a 1 ps timescale, and gives at least
@@ -475,10 +480,11 @@ word on the input pins is first captured on edge ``n + 2``.
 ============== ============================ ===================================
 reset          minimum length               covers
 ============== ============================ ===================================
-``core_rst_n`` 8 ``core_clk`` cycles        synchronizer (2), shadow reset
-                                            write (1), tile reset copy (1),
+``core_rst_n`` 8 ``core_clk`` cycles and    synchronizer (2), shadow reset
+               3 ``hclk`` cycles            write (1), tile reset copy (1),
                                             bank load (1), margin for the
                                             fabric's view of the core reset
+                                            (3 ``hclk`` cycles)
 ``hresetn``    6 ``hclk`` cycles            the request withdrawal and the round
                                             trip of an acknowledge that the core
                                             raised just before it saw the
@@ -490,13 +496,14 @@ A core reset alone clears the data path, history, valid and swap lines, the
 shadow (to the reset set), the core configuration, the engine and the
 acknowledges. The fabric keeps its registers. A commit that the fabric
 still shows as pending (its acknowledge not yet seen) is taken again once
-the core leaves reset. A commit that had completed is lost with the rest of
-the shadow. The fabric sees the core reset through a synchronizer, two to
-three ``hclk`` cycles late at each end, and answers by that view: for the
-fabric, a core reset ends when STATUS.CORE_IN_RESET reads 0, at most four
-``hclk`` cycles after ``core_rst_n`` rises, and an access from that cycle on
-is taken. During core reset the
-fabric answers with ERROR any access that would have to wait for the core:
+the core leaves reset. A commit taken again lands on the first edge at which
+the core acts out of reset. A commit that had completed is lost with the
+rest of the shadow. A commit whose acknowledge the fabric has seen is lost,
+like one that completed. The fabric sees the core reset through a
+synchronizer, two to three ``hclk`` cycles late at each end, and answers by
+that view: for the fabric, a core reset ends when STATUS.CORE_IN_RESET reads
+0, at most four ``hclk`` cycles after ``core_rst_n`` rises, and an access
+from that cycle on is taken. During core reset the fabric answers with ERROR any access that would have to wait for the core:
 a snapshot read, a staging write or COMMIT while a commit is pending, and
 any such access already waiting when the core reset is seen. The pending
 commit still stands.
@@ -504,7 +511,8 @@ commit still stands.
 A fabric reset alone clears the fabric registers (not the staging set) and
 withdraws a request that the core has not taken. A request that the core
 takes before it sees the withdrawal completes, so a commit is applied whole
-or not at all. The data path keeps running.
+or not at all. The data path keeps running. A fabric reset leaves the
+fabric's view of the core reset, and STATUS.CORE_IN_RESET, as it was.
 
 Test
 ----

@@ -55,8 +55,8 @@ class PackageTest(unittest.TestCase):
         self.assertEqual(model.LAMBDA_INV, 33027)
         self.assertEqual(model.LAMBDA_INV, round(2 ** 15 / math.sqrt(1 - 2 ** -6)))
         gain = math.prod(math.sqrt(1 + 2.0 ** (-2 * n)) for n in range(model.CORDIC_STEPS))
-        self.assertAlmostEqual(gain, 1.6467602581, places=7)
-        self.assertEqual(model.KINV, round(2 ** 16 / 1.6467602581))
+        self.assertAlmostEqual(gain, 1.6467602540, places=10)
+        self.assertEqual(model.KINV, round(2 ** 16 / 1.6467602540))
 
 
 class ArithmeticTest(unittest.TestCase):
