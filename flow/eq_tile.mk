@@ -20,6 +20,12 @@ TILE_PACKAGES := rtl/bt_pkg.sv $(wildcard rtl/eq_tile_pkg.sv)
 TILE_RTL := $(TILE_PACKAGES) rtl/clock_gate.sv $(filter-out $(TILE_PACKAGES),$(sort $(wildcard rtl/eq_tile*.sv)))
 TILE_LAYOUT_SDC := constraints/$(TILE_LEVEL)_layout.sdc
 TILE_SDC := $(TILE_LAYOUT_SDC) constraints/eq_tile_clocks.sdc constraints/$(TILE_LEVEL)_ports.sdc
+# Both grades' tiles are synthesized from the 18 GBd tile's constraints, at
+# 888 ps, into one netlist that plans 58.3% of the fixed core. The 20 GBd
+# layout repairs it at 800 ps by threshold swap and sizing; synthesized at
+# 800 ps, the netlist planned 59.0% and missed the 58% target.
+TILE_SYNTH_SDC := constraints/eq_tile_layout.sdc
+TILE_SYNTH_SDC_FILES := $(TILE_SYNTH_SDC) constraints/eq_tile_clocks.sdc constraints/eq_tile_ports.sdc
 TILE_GRADE_SETTINGS := $(wildcard flow/eq_tile/settings$(grade_suffix).tcl)
 TILE_COMMON := flow/asap7.tcl flow/eq_tile/common.tcl flow/vt_swap.tcl $(TILE_GRADE_SETTINGS)
 TILE_ENV := TILE_BUILD=$(TILE_DIR) TILE_THREADS=$(TOOL_THREADS) TILE_HOOKS=$(LAYOUT_HOOKS) \
@@ -75,7 +81,7 @@ $(TILE_ACTIVITY): $(TILE_STAMPS)/activity.stamp
 	@grep -q "^BENCH PASS" $(TILE_LOGS)/activity.log || { tail -20 $(TILE_LOGS)/activity.log; false; }
 
 $(TILE_STAMPS)/synth.stamp: tile-stamps $(TILE_STAMPS)/activity.stamp
-	@scripts/stamp.sh $@ tools/synth.tcl $(TILE_COMMON) $(TILE_RTL) $(TILE_SDC) $(TILE_STAMPS)/activity.stamp \
+	@scripts/stamp.sh $@ tools/synth.tcl $(TILE_COMMON) $(TILE_RTL) $(TILE_SYNTH_SDC_FILES) $(TILE_STAMPS)/activity.stamp \
 	  -- $(SYNTHESIZE)
 
 $(TILE_STAMPS)/floorplan.stamp: tile-stamps $(TILE_DIR)/synth.v
@@ -134,7 +140,7 @@ $(TILE_STAMPS)/views.stamp: tile-stamps $(TILE_DIR)/6_final.odb tile-reports
 
 # stages
 $(TILE_DIR)/synth.v: $(TILE_STAMPS)/synth.stamp $(TILE_ACTIVITY)
-	TILE_ACTIVITY=$(TILE_ACTIVITY) $(SYNTHESIZE) eq_tile $(TILE_DIR) $(TOOL_THREADS) $(TILE_LAYOUT_SDC) $(TILE_RTL) \
+	TILE_ACTIVITY=$(TILE_ACTIVITY) $(SYNTHESIZE) eq_tile $(TILE_DIR) $(TOOL_THREADS) $(TILE_SYNTH_SDC) $(TILE_RTL) \
 	  > $(TILE_LOGS)/1_synth.log 2>&1 || { tail -20 $(TILE_LOGS)/1_synth.log; false; }
 	@cat $(TILE_DIR)/reports/synth_results.txt $(TILE_DIR)/reports/synth_vt.txt
 

@@ -10,6 +10,3 @@ set spare_spacing_um 10.0
 # that leaves. The rest of the 35% is kept for repair's own choices.
 set vt_swap_share 0.30
 
-# The outline is the 18 GBd tile's. The netlist synthesized at 800 ps plans
-# 59% of its core (58.3% at 888 ps), which the floorplan check holds to.
-set target_utilization 0.59
