@@ -21,9 +21,9 @@ TILE_RTL := $(TILE_PACKAGES) rtl/clock_gate.sv $(filter-out $(TILE_PACKAGES),$(s
 TILE_LAYOUT_SDC := constraints/$(TILE_LEVEL)_layout.sdc
 TILE_SDC := $(TILE_LAYOUT_SDC) constraints/eq_tile_clocks.sdc constraints/$(TILE_LEVEL)_ports.sdc
 # Both grades' tiles are synthesized from the 18 GBd tile's constraints, at
-# 888 ps, into one netlist that plans 58.3% of the fixed core. The 20 GBd
-# layout repairs it at 800 ps by threshold swap and sizing; synthesized at
-# 800 ps, the netlist planned 59.0% and missed the 58% target.
+# 888 ps, into one netlist that plans 58.3% of the fixed core against the
+# specification's 58%. The 20 GBd layout repairs it at 800 ps by threshold
+# swap and sizing.
 TILE_SYNTH_SDC := constraints/eq_tile_layout.sdc
 TILE_SYNTH_SDC_FILES := $(TILE_SYNTH_SDC) constraints/eq_tile_clocks.sdc constraints/eq_tile_ports.sdc
 TILE_GRADE_SETTINGS := $(wildcard flow/eq_tile/settings$(grade_suffix).tcl)

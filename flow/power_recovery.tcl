@@ -65,3 +65,51 @@ proc recover_power_by_slack {threshold {registers_to_x1 1}} {
   puts "power recovery: $vt_moves cells from SLVT to LVT, $size_moves registers to x1, above $threshold ps of setup slack"
   return [list $vt_moves $size_moves]
 }
+
+# Share bound: where SLVT still holds more than the share given of the
+# level's cells after recovery by slack, the SLVT cells with the most setup
+# slack go to LVT until it holds that share. Cells are counted as the
+# layout checks count them, well taps and fillers aside. The same cells as
+# above are left alone, and the caller repairs setup after it.
+#
+# recover_slvt_share share
+# returns the number of cells moved
+
+proc recover_slvt_share {share} {
+  set total 0
+  set held 0
+  set slvt {}
+  foreach inst [get_cells *] {
+    set ref [get_property $inst ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $ref -> base flavor]} continue
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $base]} continue
+    incr total
+    if {$flavor ne "SL"} continue
+    incr held
+    set name [get_full_name $inst]
+    if {[regexp {^(clkbuf|clkload|clkinv|cts)} $name] || [string match ICG* $base]} continue
+    if {[string match *_sync.stage_* $name]} continue
+    set slack [recovery_slack $inst]
+    if {$slack eq ""} continue
+    lappend slvt [list $slack $name $base]
+  }
+  set cap [expr {int(floor($share * $total))}]
+  set excess [expr {$held - $cap}]
+  set moved 0
+  # most slack first; names break ties so that runs repeat
+  foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $slvt]] {
+    if {$moved >= $excess} break
+    lassign $entry slack name base
+    set cell [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+    if {[llength $cell] == 0} continue
+    set db_inst [[ord::get_db_block] findInst $name]
+    set kept [$db_inst isDoNotTouch]
+    $db_inst setDoNotTouch 0
+    replace_cell [get_cells $name] [lindex $cell 0]
+    $db_inst setDoNotTouch $kept
+    incr moved
+  }
+  puts [format "power recovery: SLVT %d of %d cells, cap %d at %.0f%%, %d moved to LVT" \
+    $held $total $cap [expr {100.0 * $share}] $moved]
+  return $moved
+}

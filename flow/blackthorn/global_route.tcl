@@ -51,6 +51,23 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 5_1_grt.congestion_recovery.rpt]
 check_placement -verbose
 
+# A grade that bounds the SLVT share: what the repairs above left over it
+# goes back to LVT, the cells with the most setup slack first, and setup is
+# repaired once more with SLVT barred, as hold repair has it.
+if {[info exists recovery_slvt_share]} {
+  estimate_parasitics -global_routing
+  if {[recover_slvt_share $recovery_slvt_share]} {
+    global_route -start_incremental
+    set_dont_use [concat $top_dont_use $hold_dont_use]
+    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    unset_dont_use $hold_dont_use
+    detailed_placement
+    global_route -end_incremental -congestion_report_file [report_file 5_1_grt.congestion_share.rpt]
+    check_placement -verbose
+  }
+}
+
 global_connect
 check_supplies
 estimate_parasitics -global_routing
