@@ -20,19 +20,19 @@ blackthorn_g20,bench_aligned_swaps,80
 blackthorn_g20,bench_cycles,10578
 blackthorn_g20,bench_latency_cycles,5
 blackthorn_g20,bench_throughput_gbps,120
-blackthorn_g20,cell_area_um2,8068.18
+blackthorn_g20,cell_area_um2,8145.98
 blackthorn_g20,core_area_um2,71646.3
 blackthorn_g20,die_area_um2,71646.3
 blackthorn_g20,excepted_endpoints,30782
 blackthorn_g20,exceptions,15
-blackthorn_g20,hold_slack_ns,0.009293
+blackthorn_g20,hold_slack_ns,0.009303
 blackthorn_g20,max_delays_ns,12.8
 blackthorn_g20,period_ns,0.8
-blackthorn_g20,power_mw,115.756
-blackthorn_g20,setup_slack_ns,0.00361
-blackthorn_g20,synth_cells,21196
+blackthorn_g20,power_mw,116.108
+blackthorn_g20,setup_slack_ns,0.010049
+blackthorn_g20,synth_cells,21125
 blackthorn_g20,timed_endpoints,74518
-blackthorn_g20,wire_length_um,997521
+blackthorn_g20,wire_length_um,1.00058e+06
 blackthorn_metal_trial,bench_aligned_swaps,81
 blackthorn_metal_trial,bench_cycles,9990
 blackthorn_metal_trial,bench_latency_cycles,5
@@ -68,15 +68,15 @@ eq_tile,wire_length_um,39425.9
 eq_tile_g20,bench_cycles,19483
 eq_tile_g20,bench_latency_cycles,4
 eq_tile_g20,bench_throughput_gbps,7.5
-eq_tile_g20,cell_area_um2,1452.87
+eq_tile_g20,cell_area_um2,1449.49
 eq_tile_g20,core_area_um2,2325.35
 eq_tile_g20,die_area_um2,2430.68
 eq_tile_g20,excepted_endpoints,0
 eq_tile_g20,exceptions,2
-eq_tile_g20,hold_slack_ns,0.003717
+eq_tile_g20,hold_slack_ns,0.005059
 eq_tile_g20,period_ns,0.8
-eq_tile_g20,power_mw,4.79817
-eq_tile_g20,setup_slack_ns,0.020117
-eq_tile_g20,synth_cells,8045
+eq_tile_g20,power_mw,4.7095
+eq_tile_g20,setup_slack_ns,0.014485
+eq_tile_g20,synth_cells,7896
 eq_tile_g20,timed_endpoints,3522
-eq_tile_g20,wire_length_um,39998
+eq_tile_g20,wire_length_um,39712.5
