@@ -644,8 +644,10 @@ configurations and flow changes. Its findings are numbered V1 onwards.
        class must close there with the route margin in hand, or the
        fallback in the layout runs before routing.
      - top ``4_2_repair`` at 800 ps: setup +1.2 ps with the ``adc`` class the
-       worst, +18.9 at global route and +8.5 routed (run g03); the fallback
-       was not needed
+       worst, +18.9 at global route and +8.5 routed (run g03). On the 58%
+       tile -54.9 ps at ``4_2_repair``, short of the go/no-go; routed on
+       +13.2 ps at global route and +13.1 routed, without the fallback
+       (run g05)
    * - V2
      - The 8 fF load alone does not push the tile: its 177 ps decision
        share already met it, and all 88 ps came off the top's part of the
@@ -654,24 +656,27 @@ configurations and flow changes. Its findings are numbered V1 onwards.
      - The tile's decisions get 135 ps of the period (665 ps outside):
        the tile's first layout missed at 120 ps by 5.1 ps, the second
        closed at 135 ps. The top's part grows from 223 to 265 ps.
-     - runs g02 and g03: the top's ``fec_`` class at +30.5 ps routed
+     - runs g02 and g03: the top's ``fec_`` class at +30.5 ps routed; run
+       g05: +28.1 ps routed, +30.7 ps flat
    * - V3
      - The swap took registers and hold buffers, and hold at FF fell from
        5.6 to 1.6 ps on scan-input paths in the trial.
      - high
      - Registers, hold buffers, clock cells and ``dont_touch`` cells keep
        their flavor; the swap stops if a cell does not take its twin.
-     - run g03; the g20 sign-off runs (hold at SS and FF)
+     - runs g03 and g05; the g20 sign-off runs (hold at SS and FF)
    * - V4
      - The 35% cap was not enforced during the flow, and a swap that
        failed on a ``dont_touch`` copy would have counted anyway.
      - medium
      - ``dont_touch`` cells are left out and each swap is checked in the
        database. The share is measured by ``scripts/layout_metrics.tcl``
-       on the final layouts and by the sign-off; the swap counts taps as
-       that script does.
+       on the final layouts and by the sign-off. The swap's own cap counts
+       well taps, which that script does not; the top's share is bounded
+       at 33% at global route (V6).
      - ``check_final`` (``slvt_share``) and ``metrics`` of the g20 build; the
-       sign-off's threshold limit
+       sign-off's threshold limit; run g05, whose first layout failed
+       ``slvt_share`` at 36.5%
    * - V5
      - The tile's area cap had no stated basis and its predictions reached
        past it.
@@ -680,16 +685,22 @@ configurations and flow changes. Its findings are numbered V1 onwards.
        1.3's tile at 62.8% left two gcell edges one track over their
        adjusted capacity, with free tracks, and routed without a
        violation; the predictions are held to it.
-     - run g02: 63.0% at global route, four such edges, no routing
-       violation
+     - run g04: 62.9% at global route, one such edge, no routing
+       violation (run g02: 63.0%, four)
    * - V6
      - The top's power recovery (50 ps of slack) can move swapped cells
        back to LVT, and repair may then size to SLVT past the cap.
      - medium
      - Recovery takes only cells with 50 ps in hand, and repair follows
-       it in the same step; the share is judged on the final layout.
-     - run g03: recovery moved 8,246 cells back to LVT at global route, setup
-       +18.9 ps after the repair that follows, SLVT 30.2% routed
+       it in the same step. Over a share of 33% after that repair, the
+       SLVT cells with the most setup slack go back to LVT, and setup and
+       hold are repaired again with SLVT barred
+       (``flow/power_recovery.tcl``); the share is judged on the final
+       layout.
+     - run g03: recovery moved 8,246 cells back to LVT, SLVT 30.2% routed;
+       run g05: recovery moved 5,198, the repair after it took 6,153 back
+       to SLVT (36.5%, ``slvt_share`` failed), the bound moved 1,523 to
+       LVT, setup +13.2 ps at global route, SLVT 32.6% routed
    * - V7
      - The bench and its planted faults had not run at 0.8 ns, where hclk
        meets core edges at two phases only.
@@ -697,20 +708,22 @@ configurations and flow changes. Its findings are numbered V1 onwards.
      - The g20 top's bench ran at 0.8 ns before layout; the faults run in
        its sign-off.
      - a ``design,bench`` run of ``blackthorn_g20`` before layout: every run
-       passes at 0.8 ns, latency 5, throughput 120.000; the faults in run g03
+       passes at 0.8 ns, latency 5, throughput 120.000; the faults in runs g03
+       and g05
    * - V8
      - ``views/g20/blackthorn_*.lib`` did not exist for ``[[rebuilt]]``.
      - medium
      - Committed from the g20 build with the hand-off, and the LEF is
        compared with the 18 GBd grade's ``views/blackthorn.lef``.
-     - ``rebuilt`` in the g20 top's sign-off (run g03)
+     - ``rebuilt`` in the g20 top's sign-off (runs g03 and g05)
    * - V9
      - No check compares the two levels' budgets before the end.
      - medium
      - Flat timing of both levels runs in the g20 checks after routing;
        the top's stage reports at placement and global route show the
        port paths earlier.
-     - ``make checks-layout GRADE=g20`` (``flat``, ``balance``), run g03
+     - ``make checks-layout GRADE=g20`` (``flat``, ``balance``), runs g03
+       and g05
    * - V10
      - The shared scripts changed, so every 18 GBd stage is redone, and
        that it gives the same layout had only been argued.
@@ -731,7 +744,7 @@ configurations and flow changes. Its findings are numbered V1 onwards.
      - ``runs/signoff.csv`` has no rows of the g20 levels.
      - low
      - Recorded with ``--record`` after the g20 sign-off runs.
-     - ``--record`` runs of both g20 levels (run g03)
+     - ``--record`` runs of both g20 levels (runs g03, g04 and g05)
    * - V13
      - ``ci-g20`` adds a tile synthesis and placement under the same
        ``-j 3``.
@@ -743,4 +756,4 @@ configurations and flow changes. Its findings are numbered V1 onwards.
        and was missing from the predictions.
      - low
      - Watched in the g20 runs' flat timing.
-     - flat timing of run g03
+     - flat timing of runs g03 and g05

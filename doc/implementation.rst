@@ -878,11 +878,17 @@ Measures
 =============================== =======================================================================
 class of path                   measure
 =============================== =======================================================================
-tile stages, engine             synthesis at 800 ps with every flavor (8,003 cells, 1,162 um2, 10.8%
-                                SLVT against 7,896, 1,147 um2 and 3.8% at 888 ps); then in each repair
-                                step, before any sizing, cells under the setup margin swap to SLVT
-                                by slack (``flow/vt_swap.tcl``), up to 30% of the tile's cells and
-                                32% of the top's, and only then does repair size and buffer
+tile stages, engine             the tile is the 18 GBd grade's netlist, synthesized at 888 ps (7,896
+                                cells, 1,147 um2, 3.8% SLVT), which plans 58.3% of the fixed core
+                                against the specification's 58%; the top is synthesized at 800 ps
+                                with every flavor. In each repair step, before any sizing, cells
+                                under the setup margin swap to SLVT by slack (``flow/vt_swap.tcl``),
+                                up to 30% of the tile's cells and 32% of the top's, and only then
+                                does repair size and buffer
+SLVT share at the top           at global route, after power recovery and the repairs behind it, the
+                                SLVT cells with the most setup slack go back to LVT down to 33% of
+                                the cells as the layout checks count them, and setup and hold are
+                                repaired once more with SLVT barred (``flow/power_recovery.tcl``)
 ``adc_`` inputs                 the top synthesized and repaired at 800 ps, which rebuilds the
                                 enable's tree and the sample wires; SLVT hold buffers stay barred
 ``fec_`` outputs                the tile's decision outputs are constrained with an 8 fF load for
@@ -905,10 +911,13 @@ held by the floorplan checks: every control register group, the swap
 copies beside the tiles included, lies within 30 um of a cluster at the
 top and within 25 um in the tile. The farthest register still out of reach
 gets a cluster of its group, and the tile's cluster centres stay 10 um
-apart, which spreads the two clusters that lay together at its south edge
-in 1.3 (``slicer_0`` and ``coefficients_1``, 4.5 um apart). On release
-1.3's placements with these settings the top needs 35 clusters and the
-tile 7.
+apart where a group's registers allow, which spreads the two clusters
+that lay together at its south edge in 1.3 (``slicer_0`` and
+``coefficients_1``, 4.5 um apart). Every register of the tile's line
+group lies within 10 um of ``slicer_0``, so ``line_0`` stands 7.7 um from
+it; their outlines don't overlap. On release 1.3's placements with these
+settings the top needs 35 clusters and the tile 7; the 20 GBd layouts
+have 35 and 8.
 
 Predictions
 ~~~~~~~~~~~
@@ -943,44 +952,48 @@ current.
 Closure
 ~~~~~~~
 
-The plan closed in one attempt at each level, with one change of a
-constraint between the tile's two layouts (runs g02 and g03). The tile's
-first layout missed by 5.1 ps on its decision outputs at 120 ps of the
-period, because the decision flops launch about 20 ps after the mean
-arrival that the budget counts from. The budget became 135 ps (665 ps
-outside), which still leaves the top 42 ps more than the tile's share at
-888 ps would, and the tile closed at +6.7 ps in the flow. The top was
-judged at its repair stage: +1.2 ps with the ``adc`` paths worst and the
-tree built, +18.9 ps at global route, so it was routed. The fallback for
-``adc_valid`` was not needed. No RTL changed, and the 18 GBd levels stay
-as release 1.3 built them.
+The tile's decisions have 135 ps of the period (665 ps outside), which
+still leaves the top 42 ps more than the tile's share at 888 ps would. At
+120 ps the tile missed on them, because the decision flops launch about
+20 ps after the mean arrival that the budget counts from (run g02). The
+tile is the 18 GBd tile's netlist laid out at 800 ps (run g04): it plans
+58.3% of the fixed core and places 57.6%, the floorplan check holding it
+to the specification's 58%, and it closed at +3.6 ps in the flow, on a
+decision output. The top, synthesized at 800 ps against that tile's
+model, read -54.9 ps at its repair stage on the ``adc_valid`` enable,
+short of the plan's go/no-go there (review V1); global routing with its
+repair closed it at +13.2 ps, so it was routed, and the fallback for
+``adc_valid`` was not built (run g05). Its SLVT share is bounded at 33% at
+global route. No RTL changed, and the 18 GBd levels stay as release 1.3
+built them.
 
-From sign-off and the own checks (run g03; the release run r07 rebuilt the
-same layouts), against release 1.3 (runs s05 and r06):
+From sign-off and the own checks (runs g04 and g05; the release run r08
+rebuilt the same layouts), against release 1.3 (runs s05 and r06):
 
 =============================== ============== ============== ============== ==============
 figure                          tile 1.3       tile 20 GBd    top 1.3        top 20 GBd
 =============================== ============== ============== ============== ==============
-setup WNS at SS, sign-off (ps)  +29.8          +20.1          +31.7          +3.6
+setup WNS at SS, sign-off (ps)  +29.8          +14.5          +31.7          +10.0
 setup TNS at SS (ps)            0              0              0              0
-flat ``adc`` / ``ffe_a`` (ps)   -              -              +33.4 / +30.4  +3.2 / +34.4
-flat ``ffe_b`` / ``mix`` (ps)   -              -              +42.4 / +29.2  +32.1 / +25.7
-flat ``slice`` / ``fec_`` (ps)  -              -              +37.1 / +54.0  +32.5 / +26.6
-hold at FF, sign-off (ps)       +5.6           +3.7           +9.7           +9.3
-hold at FF, flat (ps)           -              -              +5.6           +8.3
-SLVT share                      6.2%           19.0%          25.3%          30.2%
-cells placed                    10,542         10,547         41,303         43,082
-cell area (um2)                 1,447.5        1,452.9        7,695.2        8,068.2
-utilization                     62.8%          63.0%          28.2%          29.5%
-wire length (um)                39,426         39,998         1,001,653      997,521
-edges over adjusted capacity    2              4              5              11
-power, workload (mW)            4.081          4.798          97.48          115.76
-internal                        2.185          2.611          17.11          21.91
-switching                       1.885          2.161          14.92          16.84
-leakage                         0.011          0.026          0.151          0.233
-clock tree                      0.345          0.422          5.14           6.19
-sixteen tiles                   -              -              65.30          76.77
-IR drop                         0.146%         0.133%         2.03%          2.33%
+flat ``adc`` / ``ffe_a`` (ps)   -              -              +33.4 / +30.4  +14.0 / +23.4
+flat ``ffe_b`` / ``mix`` (ps)   -              -              +42.4 / +29.2  +14.4 / +25.2
+flat ``slice`` / ``fec_`` (ps)  -              -              +37.1 / +54.0  +17.0 / +30.7
+hold at FF, sign-off (ps)       +5.6           +5.1           +9.7           +9.3
+hold at FF, flat (ps)           -              -              +5.6           +6.5
+SLVT share                      6.2%           17.6%          25.3%          32.6%
+planned utilization of the core 58.3%          58.3%          -              -
+cells placed                    10,542         10,618         41,303         43,875
+cell area (um2)                 1,447.5        1,449.5        7,695.2        8,146.0
+utilization                     62.8%          62.9%          28.2%          29.8%
+wire length (um)                39,426         39,713         1,001,653      1,000,579
+edges over adjusted capacity    2              1              5              9
+power, workload (mW)            4.081          4.710          97.48          116.11
+internal                        2.185          2.562          17.11          23.25
+switching                       1.885          2.125          14.92          17.24
+leakage                         0.011          0.023          0.151          0.270
+clock tree                      0.345          0.424          5.14           5.96
+sixteen tiles                   -              -              65.30          75.35
+IR drop                         0.146%         0.128%         2.03%          2.25%
 =============================== ============== ============== ============== ==============
 
 The top's figures of power by group are its own cells; its total counts
@@ -990,21 +1003,21 @@ and each with free tracks on its layer, so no net detours; detailed
 routing ended with no violation at either level. The utilization of the
 top is of its rows outside the tiles.
 
-The stage balance from flat timing at SS is 31.2 ps (``adc`` +3.2 to
-``ffe_a`` +34.4), against 13.2 ps at 888 ps. The ``adc`` stage is now the
+The stage balance from flat timing at SS is 11.2 ps (``adc`` +14.0 to
+``mix`` +25.2), against 13.2 ps at 888 ps. The ``adc`` stage is the
 tightest: its worst path is a sample bit from ``adc_data`` into tile 4's
-copy of ``adc_head_n``, 450 um from the west pins, where at 888 ps it was
-the load enable. The replication check finds the same 3,216 copies as the
-18 GBd grade, in the own rebuild and in ``runs/replication_g20.tsv``.
+copy of ``adc_head_n``, 450 um from the west pins. The replication check
+finds the same 3,216 copies as the 18 GBd grade, in the own rebuild and in
+``runs/replication_g20.tsv``.
 
-Power came out above the prediction (4.798 mW against 4.55 to 4.70 for a
-tile, 115.76 against 108 to 112 for the top). The clock ratio gives 11%,
+Power came out above the prediction (4.710 mW against 4.55 to 4.70 for a
+tile, 116.11 against 108 to 112 for the top). The clock ratio gives 11%,
 and the rest comes from what the shorter period buys: internal power of
-the tile rose 19% and that of its tree 22%, with three times the SLVT
-cells and the larger cells that synthesis chose at 800 ps, and leakage
-rose 2.5 times. The top's own cells drew 38.99 mW against 32.18. The IR
-drop followed the current, inside its predicted range.
+the tile rose 17% and that of its tree 23%, with nearly three times the
+SLVT cells and the cells that repair sized up at 800 ps, and leakage rose
+twofold. The top's own cells drew 40.76 mW against 32.18. The IR drop
+followed the current, inside its predicted range.
 
-The tile's 6_final layout is in ``doc/tile_g20_spares.png`` with its seven
+The tile's 6_final layout is in ``doc/tile_g20_spares.png`` with its eight
 spare clusters outlined, none overlapping; the top's in
 ``doc/layout_g20.png`` and ``doc/layout_g20_spares.png`` (35 clusters).

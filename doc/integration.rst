@@ -600,15 +600,19 @@ constraints                         ``blackthorn_func.sdc``,   ``blackthorn_g20_
                                     ``blackthorn_shift.sdc``   ``blackthorn_g20_shift.sdc``
 port budgets                        adc 320 ps in, fec 400 ps  the same
                                     out, AHB 1.0 ns
-workload power, tiles included      97.48 mW                   115.76 mW
-static IR drop, bumps on M9         2.03%                      2.33%
+workload power, tiles included      97.48 mW                   116.11 mW
+static IR drop, bumps on M9         2.03%                      2.25%
 =================================== ========================== ==========================
 
 The 18 GBd grade is release 1.3's layout, rebuilt byte for byte. The
-20 GBd grade is a layout of its own (run g03): the tiles and the top were
-synthesized and placed again at 800 ps, with more SLVT cells (tile 19.0%,
-top 30.2%) and 35 spare clusters at the top and seven in each tile. The
-spare cells follow the same names and rules as in release 1.3.
+20 GBd grade is a layout of its own, release 1.5's (runs g04 and g05): the
+tiles hold the 18 GBd tile's netlist, placed and repaired at 800 ps at the
+specification's 58% utilization, and the top was synthesized and placed
+again at 800 ps, with more SLVT cells (tile 17.6%, top 32.6%) and 35 spare
+clusters at the top and eight in each tile. The spare cells follow the
+same names and rules as in release 1.3. Release 1.4's 20 GBd layout had
+its tile at 59% and is replaced; its pins, abstract and function are the
+same.
 
 ``make handoff GRADE=g20`` writes the 20 GBd views: the merged GDS, the
 abstract, the timing models at SS, TT and FF, the netlist with the tile's,
@@ -617,32 +621,32 @@ shift mode is the 18 GBd grade's, at 100 MHz.
 
 The chip's clock and the block's arrivals change with the grade. The mean
 register clock arrivals, from which the port budgets count
-(``blackthorn_*_arrival.txt``), are ``core_clk`` 355.7 ps at SS, 276.5 ps
-at TT and 231.9 ps at FF (18 GBd: 374.4, 290.9, 243.6), and ``hclk``
-123.2 ps at SS (18 GBd: 104.3). The 20 GBd timing models, against the
+(``blackthorn_*_arrival.txt``), are ``core_clk`` 354.0 ps at SS, 275.2 ps
+at TT and 230.6 ps at FF (18 GBd: 374.4, 290.9, 243.6), and ``hclk``
+116.7 ps at SS (18 GBd: 104.3). The 20 GBd timing models, against the
 port budgets at 800 ps and without derates (``make top-views-timing
 GRADE=g20``):
 
 ============ ============== ============== ============== ==============
 group        setup SS (ps)  hold SS (ps)   setup FF (ps)  hold FF (ps)
 ============ ============== ============== ============== ==============
-adc_data     57.4           59.4           179.7          32.9
-adc_valid    44.9           75.8           166.9          53.6
-ahb inputs   433.4          20.3           707.3          7.2
-hresetn      380.7          64.5           426.4          28.2
-fec_data     26.6           84.2           150.2          41.5
-fec_valid    94.7           183.7          201.2          111.5
-ahb outputs  231.6          64.5           426.4          29.9
+adc_data     69.2           44.5           206.5          24.8
+adc_valid    57.4           50.2           165.7          27.5
+ahb inputs   390.1          24.6           688.0          9.2
+hresetn      363.1          72.0           420.0          32.7
+fec_data     23.6           130.4          155.6          56.9
+fec_valid    70.7           202.6          214.4          98.8
+ahb outputs  251.4          72.0           420.0          32.7
 ============ ============== ============== ============== ==============
 
 The models have less setup margin at the ports than the 18 GBd ones
-(``fec_data`` 26.6 ps against 55.7 at SS), and sign-off with derates
-leaves the top +3.6 ps, on the ``adc`` paths. A chip that times the
+(``fec_data`` 23.6 ps against 55.7 at SS), and sign-off with derates
+leaves the top +10.0 ps, on the ``adc`` paths. A chip that times the
 20 GBd grade must hold the port budgets exactly: there is no margin to
 trade between the chip and the block. As before, ``core_rst_n`` reads a
-negative hold in the models (-1.5 ps at SS, -2.5 ps at FF), since they
+negative hold in the models (-22.1 ps at SS, -9.8 ps at FF), since they
 cannot carry the reset synchronizer's cut hold check.
 
 The supply bumps are those of release 1.3. The static drop rises from
-2.03% to 2.33% with the current, inside the top's 2.5%, and the tile's own
+2.03% to 2.25% with the current, inside the top's 2.5%, and the tile's own
 drop is 0.13%.

@@ -1,8 +1,50 @@
 Blackthorn-SVR release notes
 ============================
 
-Release 1.4 (20 GBd grade signed off)
+Release 1.5 (20 GBd grade signed off)
 -------------------------------------
+
+Release 1.5 lays out the 20 GBd grade again with its tile at the
+specification's 58% utilization (requirement 6; specification,
+Floorplan), which release 1.4's tile missed. The RTL, function (ID
+0x42540002), pins, outline and abstract are unchanged, and the 18 GBd
+grade is release 1.3's layout, rebuilt byte for byte. A clean clone
+rebuilt all four levels, and ``signoff run --release`` ended SIGNOFF PASS
+at both 20 GBd levels with every own check of the grade passing (run r08,
+``runs/r08_release_1_5.rst``). The 20 GBd grade is signed off; release
+1.1 remains the last signed-off release of the 18 GBd grade.
+
+* Both grades' tiles are synthesized from the 18 GBd constraints into one
+  netlist, which plans 58.3% of the fixed core; the 20 GBd layout repairs
+  it at 800 ps by threshold swap and sizing.
+* The 20 GBd top bounds its SLVT share at 33% at global route, after
+  power recovery and its repairs.
+* The 20 GBd timing models in ``views/g20`` are rebuilt; the abstract is
+  the same file.
+
+================================== ============================= =============== ===============
+item                               specification                 1.5             1.4
+================================== ============================= =============== ===============
+tile utilization, planned          58%                           58.3%           59.0%
+power, sustained workload          -                             116.11 mW       115.76 mW
+tile power                         -                             4.7095 mW       4.798 mW
+throughput                         at least 120 Gb/s             120.000 Gb/s    120.000 Gb/s
+latency                            at most 14 cycles             5 cycles        5 cycles
+top setup at SS / hold at FF       at least 0                    +10.0 / +9.3    +3.6 / +9.3
+tile setup at SS / hold at FF      at least 0                    +14.5 / +5.1    +20.1 / +3.7
+stage balance                      within 120 ps                 11.2 ps         31.2 ps
+static IR drop                     top 2.5%                      2.25%           2.33%
+SLVT share, top / tile             at most 35%                   32.6 / 17.6%    30.2 / 19.0%
+cells placed, top / tile           -                             43,875 / 10,618 43,082 / 10,547
+spare clusters, top / tile         -                             35 / 8          35 / 7
+================================== ============================= =============== ===============
+
+For the chip the pins, the outline and the abstract are those of release
+1.4; the 20 GBd grade's mean register clock arrivals and timing models
+differ (:doc:`integration`, Release 1.4).
+
+Release 1.4 (20 GBd grade replaced by 1.5's)
+--------------------------------------------
 
 Release 1.4, at commit 4999c4a, adds a 20 GBd speed grade: the levels
 ``eq_tile_g20`` and ``blackthorn_g20``, release 1.3's RTL, pins and
@@ -12,8 +54,11 @@ at 800 ps called for no RTL change (run g01). ``make signoff`` from a clean chec
 SIGNOFF PASS at both 20 GBd levels, and so did ``signoff run --release`` on
 both; the 18 GBd levels ended SIGNOFF OPEN on release 1.2's power goals
 alone, as in release 1.3, and every own check passed (run r07,
-``runs/r07_release_1_4.rst``). The 20 GBd grade is signed off; release
-1.1 remains the last signed-off release of the 18 GBd grade.
+``runs/r07_release_1_4.rst``). Its 20 GBd tile, synthesized at 800 ps,
+planned 59.0% of its core against the specification's 58%, and its
+floorplan check had been set to 59% to pass it; release 1.5 replaces that
+grade's layouts. Release 1.1 remains the last signed-off release of the
+18 GBd grade.
 
 * One flow for both grades: ``GRADE=g20`` selects the 20 GBd grade's
   constraints, settings, sign-off configurations and build folders.

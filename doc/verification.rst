@@ -417,8 +417,8 @@ the crossing tests (commit, snapshot, resets at each phase of
 any layout of the new levels a ``design,bench`` run of ``blackthorn_g20``
 passed at 800 ps (16 of 16 items, its 12 runs among them) with latency 5,
 80 aligned swaps and a
-throughput of 120.000 Gb/s. In run g03 both levels' mutants, coverage and
-faults passed at 800 ps (tile 1 of 1, top 4 of 4).
+throughput of 120.000 Gb/s. In runs g04 and g05 both levels' mutants,
+coverage and faults passed at 800 ps (tile 1 of 1, top 4 of 4).
 
 The throughput of the 20 GBd grade is exactly on its bound (96 bits in
 0.8 ns), so the figure fails on a single lost cycle in the measured
@@ -432,7 +432,7 @@ metrics. The spare reach of the 20 GBd grade is held by both floorplan
 checks; ``make tile-spare-reach-test top-spare-reach-test`` runs each
 check with the 20 GBd bound on release 1.3's layouts, where the reach was
 missed, and passes only when the check fails on the reach and on nothing
-else (run g03 and the own checks of r07).
+else (runs g03 and r07).
 
 Weaknesses of the 20 GBd grade's verification:
 
@@ -440,5 +440,5 @@ Weaknesses of the 20 GBd grade's verification:
   entries give. With a clock ratio of 2.5 the relative phases repeat every
   4 ns, and the entries were chosen at 888 ps; no run was added for 800 ps.
 * The 20 GBd levels' gate-level checks (scan, flat timing) ran on the
-  build of run g03 and again in the release run; no ECO flow was tried on
+  build of run g05 and again in the release run r08; no ECO flow was tried on
   this grade.

@@ -649,3 +649,25 @@ run that decided something has a record beside this table.
      - -
      - -
      - :doc:`ci14_clean_clone`
+   * - g04
+     - 709ead5
+     - eq_tile_g20
+     - the 20 GBd tile at the specification's 58%: the floorplan check fails at 59.0% on the 800 ps netlist; four synthesis settings at 800 ps stay above 58.5%; the 888 ps netlist plans 58.3%, laid out at 800 ps and SIGNOFF PASS with ``--record``
+     - +14.5
+     - 0
+     - +5.1 (FF)
+     - 1 edge, free tracks
+     - 0
+     - 1,449.5
+     - :doc:`g04_tile_g20_58`
+   * - g05
+     - 709ead5, 8821051
+     - blackthorn_g20
+     - the 20 GBd top on the g04 tile: a1 fails the final check at 36.5% SLVT; a2 bounds the share at 33% at global route, routed at +13.1 ps, SIGNOFF PASS with ``--record``; own checks pass
+     - +10.0
+     - 0
+     - +9.3 (FF)
+     - 9 edges, free tracks
+     - 0
+     - 8,146.0
+     - :doc:`g05_top_g20_58`
