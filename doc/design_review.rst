@@ -732,7 +732,7 @@ configurations and flow changes. Its findings are numbered V1 onwards.
        folder and compared byte for byte with run r06.
      - the 18 GBd levels rebuilt twice from the changed scripts (commits
        ee2f52c and 4b5190c) in clean folders: 6_final.def and .v of both
-       levels equal run r06's
+       levels equal run r06's; again in the clean clone of run r08
    * - V11
      - The throughput can be 119.99999999999999 in floating point, which
        passes only by its printed rounding.

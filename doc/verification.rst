@@ -432,7 +432,7 @@ metrics. The spare reach of the 20 GBd grade is held by both floorplan
 checks; ``make tile-spare-reach-test top-spare-reach-test`` runs each
 check with the 20 GBd bound on release 1.3's layouts, where the reach was
 missed, and passes only when the check fails on the reach and on nothing
-else (runs g03 and r07).
+else (runs g03, r07 and r08).
 
 Weaknesses of the 20 GBd grade's verification:
 

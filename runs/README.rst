@@ -671,3 +671,25 @@ run that decided something has a record beside this table.
      - 0
      - 8,146.0
      - :doc:`g05_top_g20_58`
+   * - r08
+     - aa9c0fb, bc4a131
+     - all four
+     - release 1.5 on a clean clone: ``make -j4 all`` (32.2 minutes) rebuilt the 18 GBd layouts of r07 and the 20 GBd layouts of g04 and g05 byte for byte; ``signoff run --release`` SIGNOFF PASS at both 20 GBd levels; ``make checks-layout GRADE=g20`` and the spare reach tests pass
+     - +10.0 (20 GBd)
+     - 0
+     - +9.3 (FF)
+     - 9 edges, free tracks
+     - 0
+     - 8,146.0
+     - :doc:`r08_release_1_5`
+   * - ci15
+     - 5d6f43f
+     - all four
+     - CI on a clean clone of release 1.5's sources, beside the sign-off of r08: 24.7 minutes, exit 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ci15_clean_clone`

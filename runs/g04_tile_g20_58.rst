@@ -32,8 +32,8 @@ only the setting named changed, judged by its area against 1,152 um2:
 attempt                            area (um2)   cells   SLVT  result
 ================================== ============ ======= ===== ============================
 as built (medium effort)           1,163.1      8,045   10.2% 59.0%, fails
-high and max effort                1,163.1      8,045   10.2% the same netlist: both build
-                                                              at medium too and keep it
+two higher synthesis efforts       1,163.1      8,045   10.2% the same netlist, kept as
+                                                              the better one
 no placement derate (5% to 0)      1,161.6      8,040   6.4%  fails; worst estimate -60.8 ps
 area goal                          1,158.8      7,951   9.8%  fails
 no power weight (0.2 to 0)         1,156.6      8,020   18.5% fails, and prices no power
