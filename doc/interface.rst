@@ -207,18 +207,25 @@ The waits are bounded. Counted through the handshakes with ``core_clk`` at
 1.125 GHz and ``hclk`` at 500 MHz, with no core reset and every
 synchronizer resolving at once:
 
-======================================= ==================================
-access                                  wait states at most
-======================================= ==================================
-snapshot read after a snapshot read     7
-any other snapshot read                 5
-staging write behind COMMIT             5, a swap window included
-COMMIT behind a pending commit          9
-======================================= ==================================
++-------------------------------------------------+----------------------------+
+| access                                          | wait states at most        |
++=================================================+============================+
+| snapshot read whose address phase ends at most  | 7                          |
+| one ``hclk`` cycle after another snapshot read  |                            |
+| completes                                       |                            |
++-------------------------------------------------+----------------------------+
+| any other snapshot read                         | 5                          |
++-------------------------------------------------+----------------------------+
+| staging write behind COMMIT                     | 5, a swap window included  |
++-------------------------------------------------+----------------------------+
+| COMMIT behind a pending commit                  | 9, a swap window included  |
++-------------------------------------------------+----------------------------+
 
-STATUS.COMMIT_PENDING reads 0 within 8 ``hclk`` cycles after COMMIT
-completes. A synchronizer that resolves one cycle late adds at most one
-``hclk`` cycle to its crossing. The 20 GBd grade has the same figures.
+STATUS.COMMIT_PENDING reads 0 from the ninth ``hclk`` cycle after COMMIT
+completes, a swap window included: a STATUS read whose data phase is that
+cycle or a later one reads 0. A synchronizer that resolves one cycle late
+adds at most one ``hclk`` cycle to its crossing. The 20 GBd grade has the
+same figures.
 
 CLIPPED (release 1.1) is a sticky flag. It is set when ``sat12`` changes at
 least one ``m[t][c]`` of a landed engine write, and stays set until a
